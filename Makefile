@@ -4,10 +4,12 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
 .PHONY: help ci ci-function ci-link ci-tx model test-model test-depth bench
+.PHONY: signoff signoff-link signoff-tx reset-x
 
 help:
 	@echo "make ci          checks run on every landing"
 	@echo "make model       Murphi model checks of the link protocol"
+	@echo "make signoff     both levels to GDS, sign-off at both levels and the own checks"
 
 # checks of every landing: function at both levels beside the partition's placement
 ci:
@@ -34,5 +36,21 @@ model:
 
 test-depth:
 	scripts/depth_variant.sh
+
+# every level from the RTL to GDS, sign-off at both levels, then the project's own checks
+# The top is built in a make of its own, which reads the partition's views once they exist.
+SIGNOFF_THREADS = 8
+signoff:
+	$(MAKE) --no-print-directory -k signoff-link signoff-tx checks scan-shift reset-x
+
+signoff-link: link-abstract
+	signoff run signoff/d2d_link.toml -j $(SIGNOFF_THREADS)
+
+signoff-tx: link-abstract
+	$(MAKE) --no-print-directory tx-finish
+	signoff run signoff/d2d_tx.toml -j $(SIGNOFF_THREADS)
+
+reset-x:
+	scripts/check_reset_x.sh
 
 -include flow/*.mk

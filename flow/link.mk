@@ -52,7 +52,7 @@ link-cts: link-place
 
 link-route: link-cts
 	$(LINK_STAMP) $(LINK_STAMPS)/route --outputs $(LINK_RESULTS)/5_route.odb \
-		--inputs $(LINK_STAMPS)/cts \
+		--inputs $(LINK_STAMPS)/cts flow/d2d_link/global_route_pre.tcl \
 		-- $(LINK_MAKE) link-run-route
 
 link-finish: link-route

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/d2d_tx/results/asap7/d2d_tx/base/1_synth.v"
+synth = "build/d2d_tx/results/asap7/d2d_tx/base/1_2_yosys.v"
 odb = "build/d2d_tx/results/asap7/d2d_tx/base/6_final.odb"
 gds = "build/d2d_tx/results/asap7/d2d_tx/base/6_final.gds"
 
@@ -34,13 +34,18 @@ reason = "scan flip-flops are swapped in after synthesis and the chains stitched
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spine.u_regs.*request*", "u_spine.u_regs.*acknowledge*"]
-reason = "four-phase register port handshake levels between clk_cfg and clk_core"
+from = ["u_spine.u_regs.req_level", "u_spine.u_regs.ack_level"]
+reason = "four-phase register port handshake: request level into clk_core, acknowledge level back into clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_spine.u_regs.*"]
-reason = "address, write data and read data held stable by the register port handshake"
+from = ["u_spine.u_regs.hold_addr", "u_spine.u_regs.hold_wdata", "u_spine.u_regs.hold_we", "u_spine.u_regs.read_hold"]
+reason = "address, write data and read data are held by the handshake and captured on the synchronised request or acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are word addressed and every writable field lies in bits 15:0 (Utiel-D2D interface, section Register map)"
 
 [[fault]]
 patch = "tests/faults/lane_active_reset.patch"

@@ -73,3 +73,4 @@ export MAX_ROUTING_LAYER = M5
 # Timing is repaired after the tree instead, and the detailed router starts from the first
 # global route.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LINK_HOOKS)/global_route_pre.tcl

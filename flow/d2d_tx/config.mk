@@ -64,6 +64,9 @@ export SCAN_BAND_UM = 5
 export CHECKED_SDC = $(SDC_FILE)
 
 # timing repair
+# A hold margin of 20 ps sends nearly every scan input to repair (8,866
+# endpoints, past the buffer limit), so the margin stays small and the misses
+# that extraction shows are left to a repair on the routed database.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 

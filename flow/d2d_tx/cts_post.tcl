@@ -1,38 +1,74 @@
 set ::clock_tree_built 1
+source $::env(TX_HOOKS)/partition_clock.tcl
+source $::env(TX_SDC)
 estimate_parasitics -placement
 
-source $::env(TX_HOOKS)/partition_clock.tcl
-
-proc tap_arrival {pin corner} {
-  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-  set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner]
-  return [sta::time_sta_ui $arrival]
+proc arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner]]
 }
 
-# spine tree brought to the partition tree's insertion
-# The spine's registers should see the clock when the partitions' registers do,
-# so delay stages go in ahead of the spine's tree until its mean arrival lies
-# within one stage of the tap arrival plus the partition's own insertion.
-source $::env(TX_SDC)
-set target [expr {[tap_arrival u_link0/clk_core slow] + [partition_insertion]}]
-set block [ord::get_db_block]
-set driver [$block findInst htree_tap_spine]
-lassign [$driver getLocation] x y
-set x [ord::dbu_to_microns $x]
-set y [ord::dbu_to_microns $y]
-set stage 0
-while {1} {
-  set mean [mean_clock_arrival clk_core slow]
-  set gap [expr {$target - $mean}]
-  puts [format "spine tree: mean arrival %.1f ps, target %.1f ps" $mean $target]
-  if {$gap < 12.0 || $stage >= 24} {
-    break
+# register clock pins below a clock net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+      if {[llength $next]} {
+        lappend sinks {*}[clock_sinks $next]
+      }
+    } elseif {[get_property $pin lib_pin_name] eq "CLK" && ![string match ICG* $master]} {
+      lappend sinks $pin
+    }
   }
-  insert_buffer -net clk_core_spine -buffer_cell BUFx4_ASAP7_75t_L -location [list $x [expr {$y + 0.27 * ($stage + 1)}]] \
-    -buffer_name htree_delay_$stage -net_name htree_delay_$stage
-  incr stage
-  estimate_parasitics -placement
+  return $sinks
 }
+
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    if {![catch {arrival $pin slow} time]} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Delay stages go in at the root of a branch until the mean arrival of its
+# registers lies within one stage of the target.
+proc match_branch {net target} {
+  set name [get_full_name $net]
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+  lassign [$driver getLocation] x y
+  for {set stage 0} {$stage < 24} {incr stage} {
+    set sinks [clock_sinks [get_nets $name]]
+    set mean [mean_arrival $sinks]
+    puts [format "%s: %d registers, mean arrival %.1f ps, target %.1f ps" $name [llength $sinks] $mean $target]
+    if {$target - $mean < 12.0} {
+      return
+    }
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27 * ($stage + 1)}]] \
+      -buffer_name htree_delay_$stage -net_name htree_delay_$stage
+    estimate_parasitics -placement
+  }
+}
+
+# gated branches brought to the rest of the spine
+# The tree builder balances each gated net on its own, and its registers came
+# out about 100 ps ahead of the others, which broke hold on the scan chains.
+set ungated [mean_arrival [clock_sinks [get_nets clk_core_spine]]]
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  match_branch [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]] $ungated
+}
+
+# spine tree brought to the partitions' registers
+# The spine's registers should see the clock when the partitions' registers do,
+# which is the tap arrival plus the middle of the partition's own tree.
+match_branch [get_nets clk_core_spine] [expr {[arrival [get_pins u_link0/clk_core] slow] + [partition_insertion]}]
 detailed_placement
 
 # port budgets follow the tree

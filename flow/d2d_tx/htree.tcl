@@ -27,6 +27,7 @@ proc place_buffer {name master x y} {
   utl::error FLW 1 "no row under the H-tree buffer $name at $x $y"
 }
 
+# a net never takes its driver's name, since the netlist written for sign-off could not hold both
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -102,13 +103,13 @@ dict for {name tap} $taps {
   set bar_x [expr {$side eq "left" ? $x + $inset : $x - $inset}]
   if {![dict exists $sides $side]} {
     set buffer [place_buffer htree_bar_$side $bar_cell $bar_x $centre_y]
-    set net [clock_net htree_bar_$side]
+    set net [clock_net htree_bar_${side}_out]
     listen $buffer $bar
     drive $buffer $net
     dict set sides $side $net
   }
   set buffer [place_buffer htree_tap_$name $tap_cell $bar_x $y]
-  set net [clock_net htree_tap_$name]
+  set net [clock_net htree_tap_${name}_out]
   listen $buffer [dict get $sides $side]
   drive $buffer $net
   $pin disconnect
@@ -118,7 +119,7 @@ dict for {name tap} $taps {
 # spine branch
 set spine_bar [place_buffer htree_bar_spine $bar_cell [expr {$axis + $inset}] [expr {$centre_y + 2.0}]]
 set spine_tap [place_buffer htree_tap_spine $tap_cell [expr {$axis + $inset}] [expr {$centre_y + 4.0}]]
-set spine_mid [clock_net htree_bar_spine]
+set spine_mid [clock_net htree_bar_spine_out]
 set spine_root [clock_net clk_core_spine]
 listen $spine_bar $bar
 drive $spine_bar $spine_mid
