@@ -52,7 +52,7 @@ link-cts: link-place
 
 link-route: link-cts
 	$(LINK_STAMP) $(LINK_STAMPS)/route --outputs $(LINK_RESULTS)/5_route.odb \
-		--inputs $(LINK_STAMPS)/cts flow/d2d_link/global_route_pre.tcl \
+		--inputs $(LINK_STAMPS)/cts flow/d2d_link/global_route_pre.tcl flow/common/vt_recover.tcl \
 		-- $(LINK_MAKE) link-run-route
 
 link-finish: link-route
@@ -94,16 +94,20 @@ link-run-place:
 link-run-cts:
 	$(LINK_ORFS) do-cts
 
+# the SLVT share is brought under the specification's 28% on the routed database, where the
+# three flavours of a cell share one footprint; the finish step reads the swapped 5_route.odb
 link-run-route:
 	$(LINK_ORFS) do-route
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
+		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \
+		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
 link-run-finish:
 	$(LINK_ORFS) do-finish
 	$(LINK_ORFS) do-gds
 
 # one session for each corner, because with several loaded every view gets the slow
-# clock-to-output. The flow's run target pipes through tee, so a failed session shows only as a
-# missing view.
+# clock-to-output
 link-run-abstract:
 	rm -f $(LINK_VIEWS)
 	$(foreach corner,slow typ fast,$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_link/abstract.tcl ABSTRACT_CORNER=$(corner) RUN_LOG_NAME_STEM=abstract_$(corner) &&) true

@@ -1,4 +1,4 @@
-include = "signoff/d2d_tx.limits.toml"
+include = ["signoff/d2d_tx.limits.toml", "signoff/d2d_tx.power.toml"]
 design = "design.json"
 patience = 4
 
