@@ -162,6 +162,10 @@ module d2d_tx_tb;
   int rx_first_marker [4];
   int rx_max_open [4];
   int rx_max_ahead;
+  bit reopen_valid [4];
+  logic [11:0] reopen_seq [4];
+  logic [11:0] reopen_bseq [4];
+  int reopen_launch [4];
   logic [1:0] rx_link_of [4096];
   logic [11:0] rx_replay_seq [4];
   int rx_replay_repeats [4];
@@ -403,6 +407,7 @@ module d2d_tx_tb;
     rx_expected[link] = 0;
     rx_wire[link] = 0;
     port_acked[link] = 12'hFFF;
+    reopen_valid[link] = 0;
     if (deliver_count < epoch_start) begin
       lost_by_reset += epoch_start - deliver_count;
       deliver_count = epoch_start;
@@ -439,11 +444,24 @@ module d2d_tx_tb;
         if (link_failed[other] || port_acked[other] + 12'd1 == rx_expected[other]) continue;
         block_start = (port_acked[other] + 12'd1) & 12'hFF0;
         oldest = rx_bseq_of[other][block_start];
+
+        // with its window empty a link reports its FIFO head instead, which is the frame that reopens the window.
+        // A flit accepted by the time that frame is sent can have been granted against the head, since the report
+        // falls back to the block's first flit only once the frame is in the window.
+        if (reopen_valid[other] && block_start == (reopen_seq[other] & 12'hFF0) &&
+            accept_cycle_of[bseq] <= reopen_launch[other])
+          oldest = reopen_bseq[other];
         ahead = seq_distance(bseq, oldest);
         if (ahead >= 1016)
           fail("bridge window", $sformatf("bridge sequence %0d on link %0d is %0d past %0d, first of link %0d's block at %0d",
                                           bseq, link, ahead, oldest, other, block_start));
         if (ahead > rx_max_ahead) rx_max_ahead = ahead;
+      end
+      if (port_acked[link] + 12'd1 == rx_expected[link]) begin
+        reopen_valid[link] = rx_expected[link][3:0] != 0;
+        reopen_seq[link] = rx_expected[link];
+        reopen_bseq[link] = bseq;
+        reopen_launch[link] = launch;
       end
       rx_bseq_of[link][rx_expected[link]] = bseq;
       rx_launch_of[link][rx_expected[link]] = launch;
@@ -1037,6 +1055,10 @@ module d2d_tx_tb;
       rx_restarts[link] = 0;
       rx_first_marker[link] = 0;
       rx_max_open[link] = 0;
+      reopen_valid[link] = 0;
+      reopen_seq[link] = 0;
+      reopen_bseq[link] = 0;
+      reopen_launch[link] = 0;
       rx_replay_seq[link] = 0;
       rx_replay_repeats[link] = 0;
       rx_lane_warned[link] = 0;

@@ -544,6 +544,11 @@
     int calm;
     int mark;
     int missing;
+    int ahead;
+    int reopened;
+    logic [11:0] first;
+    logic [11:0] head;
+    logic [11:0] sent [4];
     logic [31:0] value;
     run_limit = 26000;
     wait_open();
@@ -589,8 +594,50 @@
     release_acks(0);
     wait_mask(0, 16'h01F7, 1000, "re-stripe after the half window");
     wait_cycles(300);
-    cfg_write(ADDR_REPLAY_LIMIT, 32'd1024);
     cfg_write(ADDR_DRAIN_LIMIT, 32'd4096);
+
+    // link 0 fills its window and FIFO, is held, and keeps two frames of its last block open. Once the acks return
+    // its window is empty, so it reports its FIFO head until the first of those flits reopens the window.
+    stop_sources();
+    wait_quiet(1000, "traffic before the emptied window");
+    for (int attempt = 0; attempt < 60 && rx_expected[0][3:0] != 4'd12; attempt++) begin
+      send_burst(1);
+      wait_quiet(400, "frames up to the end of a block of link 0");
+    end
+    first = rx_expected[0];
+    mark = cycle;
+    ack_hold[0] = 1;
+    start_sources(256);
+    while (rx_expected[0] - first < 12'd128 && cycle - mark < 1500) @(posedge clk_core);
+    wait_cycles(30);
+    kill_lanes(0, 16'h0010, 0);
+    wait_cycles(30);
+    push_response(0, ACK, first + 12'd125, 1, cycle + 1);
+    wait_cycles(500);
+    for (int link = 1; link < 4; link++) sent[link] = rx_expected[link];
+    mark = cycle;
+    release_acks(0);
+    wait_mask(0, 16'h05E7, 1000, "re-stripe after an emptied window");
+    wait_cycles(200);
+
+    // while the window was empty the FIFO head was link 0's oldest flit, so the flits sent up to 8 cycles after it
+    // reopens the window may lie up to 1,015 past it
+    head = rx_first_after_stripe[0];
+    reopened = rx_launch_of[0][rx_stripe_next[0]];
+    first = first + 12'd116;
+    if (rx_stripe_next[0] != first + 12'd12 || reopened < mark || seq_distance(head, rx_bseq_of[0][first]) < 12)
+      fail("bench", $sformatf("link 0 reopened at link sequence %0d with bridge sequence %0d, its block starts at %0d with %0d",
+                              rx_stripe_next[0], head, first, rx_bseq_of[0][first]));
+    ahead = -4096;
+    for (int link = 1; link < 4; link++)
+      for (logic [11:0] seq = sent[link]; seq != rx_expected[link]; seq++)
+        if (rx_launch_of[link][seq] <= reopened + 8 && seq_distance(rx_bseq_of[link][seq], head) > ahead)
+          ahead = seq_distance(rx_bseq_of[link][seq], head);
+    $display("link 0 reopened its window at link sequence %0d with bridge sequence %0d, %0d past its block; others reached %0d past it",
+             rx_stripe_next[0], head, seq_distance(head, rx_bseq_of[0][first]), ahead);
+    if (ahead < 1008)
+      fail("bridge window", $sformatf("other links stopped %0d past link 0's FIFO head %0d while its window was empty", ahead, head));
+    cfg_write(ADDR_REPLAY_LIMIT, 32'd1024);
 
     // link 2 falls below 4 usable lanes
     reorder_span = 4096;
