@@ -197,3 +197,35 @@ marker alone when the window is empty. New flits are taken after that, once
 
 ``sts_oldest_bseq`` comes from the oldest open frame of the window, or the FIFO
 head when the window is empty. The spine takes it as a lower bound.
+
+Partition pin order
+-------------------
+
+The partition is 114.48 um wide and 93.96 um tall. Every signal pin is on M4,
+0.096 um by 0.024 um, on the M4 track grid. The lanes face the PHY on the
+outer edge (x = 0), and the spine ports are on the inner edge (x = 114.48).
+The mirrored copies at the top take the same order with the edges swapped.
+The table lists the pins from the top of each edge down. The pins are placed
+by the partition's floorplan script, so this order is the one in the
+partition's LEF.
+
+.. table:: Pin order of ``d2d_link``
+
+   ===== =========================================================== ==============
+   edge  pins, top to bottom                                         y (um)
+   ===== =========================================================== ==============
+   outer lane 15 down to lane 0, each as ``phy_lane_good[j]``,       70.14 to 2.17
+         ``phy_lane_active[j]`` and ``phy_lane[20j+19:20j]``
+   inner ``flit_valid``, then ``flit_data`` from bit 0               70.19 to 19.93
+   inner ``clk_core``, at the middle of the edge between two         46.96
+         ``flit_data`` pins
+   inner ``ack_valid``, ``ack_type``, ``ack_seq``                    18.83 to 17.58
+   inner ``ctl_hold``, ``ctl_load``, ``ctl_fail``, ``ctl_width``,    17.48 to 8.27
+         ``ctl_replay_limit``, ``ctl_lane_active``, ``ctl_lane_sel``
+   inner ``sts_*`` in name order, then ``credit``                    8.17 to 3.08
+   inner ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``           2.99 to 2.12
+   ===== =========================================================== ==============
+
+The buses run from bit 0 downwards, except the lanes, which run from the
+highest bit at the top. The port budgets that go with these pins are given in
+the Utiel-D2D transmit bridge specification, section Timing budgets.
