@@ -88,7 +88,7 @@ tx-route: tx-cts
 
 tx-finish: tx-route
 	$(TX_STAMP) $(TX_STAMPS)/finish --outputs $(TX_RESULTS)/6_final.odb $(TX_RESULTS)/6_final.gds \
-		--inputs $(TX_STAMPS)/route \
+		--inputs $(TX_STAMPS)/route flow/common/eco_repair.tcl \
 		-- $(TX_MAKE) tx-run-finish
 
 # the top's step of CI, after the partition's floorplan: its constraints on the netlist, then its floorplan
@@ -146,4 +146,9 @@ tx-run-route:
 
 tx-run-finish:
 	$(TX_ORFS) do-finish
+	rm -f $(TX_RESULTS)/5_route_eco.odb
+	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SDC=$(CURDIR)/$(TX_FUNC_SDC) ECO_HOLD_MARGIN=5 ECO_OUTPUT_ODB=$(TX_RESULTS)/5_route_eco.odb
+	if [ -f $(TX_RESULTS)/5_route_eco.odb ]; then \
+		mv $(TX_RESULTS)/5_route_eco.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	$(TX_ORFS) do-gds
