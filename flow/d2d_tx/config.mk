@@ -18,7 +18,8 @@ export TX_SHIFT_SDC = $(PROJECT_ROOT)/constraints/d2d_tx.shift.sdc
 # Before the partition has its own layout, its stand-in abstract has no GDS.
 export ADDITIONAL_LEFS = $(TX_LINK_LEF)
 export ADDITIONAL_GDS = $(TX_LINK_GDS)
-export GDS_ALLOW_EMPTY = fakeram.* $(if $(TX_LINK_GDS),,d2d_link)
+# a regular expression, matched from the start of each cell name
+export GDS_ALLOW_EMPTY = fakeram7_128x64$(if $(TX_LINK_GDS),,|d2d_link)
 
 # libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
