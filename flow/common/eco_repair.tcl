@@ -20,9 +20,12 @@ proc figures {label} {
   }
 }
 figures before
+set slews [sta::max_slew_violation_count]
+puts "ECO: $slews pins over their slew limit"
+
 # the margin covers flat timing, which reads hold inside a block a few ps worse
-if {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) >= $::env(ECO_HOLD_MARGIN)} {
-  puts "ECO: hold met with margin, nothing written"
+if {$slews == 0 && min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) >= $::env(ECO_HOLD_MARGIN)} {
+  puts "ECO: hold met with margin and no slew over its limit, nothing written"
   exit 0
 }
 
@@ -41,6 +44,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 
