@@ -44,7 +44,7 @@ export TAPCELL_TCL = $(LINK_HOOKS)/tapcell.tcl
 export PDN_TCL = $(LINK_HOOKS)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LINK_HOOKS)/global_place_post.tcl
@@ -74,3 +74,5 @@ export MAX_ROUTING_LAYER = M5
 # global route.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LINK_HOOKS)/global_route_pre.tcl
+# a few tracks over at the spine port corner are left to the detailed router
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

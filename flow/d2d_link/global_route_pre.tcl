@@ -1,7 +1,8 @@
-# The spine ports' register regions at the foot of the inner edge ran one or two
-# horizontal tracks over at the stock 25% on every layer, while M4 sat at 38%, so
-# M4 and M5 are offered nearly whole and M2 keeps its reserve for pin access.
+# The spine ports' register bands at the foot of the inner edge ran one or two
+# horizontal tracks over at the stock 25%. M4 and M5 are offered a little more;
+# offered whole, they let the global router put more wire into those bands than
+# the detailed router could place.
 set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
