@@ -543,3 +543,16 @@ budgets count from the mean clock arrival at the registers.
 
 Every partition port is registered within 10 um of its pin, except the flit
 port, whose register is the FIFO entry within 25 um of the pins.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at its content of commit ``6398b13``, and
+``rtl/`` has not changed since. The freeze rests on the checks of commit
+``58f34a2``: the eleven testbench runs, coverage of 99.76% of lines and 99.64%
+of branches at the top and 99.40% and 99.17% in the partition with nothing
+excluded, the mutants at both levels (27 of 30 and 20 of 20 at the top, 26 of
+30 and 19 of 20 in the partition), and the top's full sign-off run, in which
+the routed netlist matched the RTL and passed gate-level simulation and timing
+(runs/tx_signoff_first.rst). A later change is made as an ECO on the netlists,
+with its reason entered in the design review.

@@ -55,7 +55,8 @@ Closed and open
 
 Closed: the specification, interface and review tables; the reference model and
 its 67 tests; the Murphi models of the link protocol and the retry pipeline
-(`make model`, outside CI); the RTL of both levels; the testbench, eleven runs
+(`make model`, outside CI); the RTL of both levels, frozen at commit `6398b13`
+(Utiel-D2D transmit bridge specification, section RTL freeze); the testbench, eleven runs
 that pass in sign-off's bench check at both levels; the mutants at both levels;
 coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`);
 the top routed to GDS with its timing met in sign-off; the project's own checks
@@ -71,7 +72,6 @@ Open:
   listed in `signoff/pending`;
 - flat timing and the flat skew of 183 ps against 100 ps on the final
   databases, IR drop, and the scan shift simulation on the final netlists;
-- the RTL freeze, which waits for these runs;
 - the spine at 43,047 cells against the plan's 16,000, because the plan left
   out the flit registers of the skid, bank, grant and crossbar stages (about
   6,700 flip-flops).
