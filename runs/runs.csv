@@ -14,3 +14,8 @@ d2d_link_route_second,d2d_link,global route,-1.0,,-0.4,0,,5806,runs/d2d_link_rou
 d2d_link_route_second,d2d_link,detailed route and GDS,not timed,,not timed,0,0 router violations,5806,runs/d2d_link_route_second.rst
 d2d_tx_placed,d2d_tx,placed,-21.6,-28558,,,,49368,runs/d2d_tx_placed.rst
 d2d_tx_global_route,d2d_tx,global route,-118.7,-158304,,,,,runs/d2d_tx_placed.rst
+d2d_link_third_pass,d2d_link,clock tree,-3.3,-8,12.0,,,,runs/d2d_link_third_pass.rst
+d2d_link_third_pass,d2d_link,global route (stock reserve),,,,71,,,runs/d2d_link_third_pass.rst
+d2d_link_third_pass,d2d_link,detailed route (M4 offered whole; stopped),,,,0,414 router markers after 22 iterations,,runs/d2d_link_third_pass.rst
+d2d_link_third_spread,d2d_link,global route (density 0.58),,,,0,,,runs/d2d_link_third_pass.rst
+tx_signoff_first,d2d_tx,sign-off on the previous partition views,2.4,0,4.2,0,406 deck markers; 1 VDD to VSS short,7234.3,runs/tx_signoff_first.rst
