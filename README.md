@@ -42,12 +42,14 @@ record says so.
 | top DRC and LVS | clean | 406 DRC markers in sampled windows, one VDD to VSS short | runs/tx_signoff_first.rst |
 | top slews | at most 0.32 ns | 19 pins over at SS | runs/tx_signoff_first.rst |
 | clock skew at the top's own registers | | 39.8 ps, port skew 13.4 ps | runs/tx_signoff_first.rst |
-| tap arrival spread | at most 15 ps | 5.7 ps at SS, 4.4 ps at FF (flat timing of the previous builds) | `make check-clock-figures` on the previous builds |
-| insertion delay | at most 595 ps | 539.2 ps at SS (same) | `make check-clock-figures` on the previous builds |
-| flat skew over both levels | at most 100 ps | 183.2 ps at SS (same, missed) | `make check-clock-figures` on the previous builds |
-| hold buffers | under 10% of cell area | 5.30% over both levels | `make check-cell-shares` on the previous builds |
-| SLVT share of cells | at most 28% | 17.15% over both levels | `make check-cell-shares` on the previous builds |
-| channel between stacked partitions | at most 10 um | 9.72 um | `make check-physical-figures` |
+| flat timing over both levels | no negative slack | setup +31.1 ps; hold -26.0 ps at SS and -21.7 ps at FF, on input-port paths (missed) | runs/own_checks_first.rst |
+| tap arrival spread | at most 15 ps | 1.9 ps at SS, 1.8 ps at FF | runs/own_checks_first.rst |
+| insertion delay | at most 595 ps | 438.4 ps at SS | runs/own_checks_first.rst |
+| flat skew over both levels | at most 100 ps | 87.0 ps at SS | runs/own_checks_first.rst |
+| hold buffers | under 10% of cell area | 5.44% over both levels | runs/own_checks_first.rst |
+| SLVT share of cells | at most 28% | 15.57% over both levels | runs/own_checks_first.rst |
+| channel between stacked partitions | at most 10 um | 9.72 um | runs/own_checks_first.rst |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/own_checks_first.rst |
 | static IR drop | 3% per rail (1% partition, 2% top) | not run: needs the partition's sign-off report | |
 
 Closed and open
@@ -70,8 +72,9 @@ Open:
 - the top's sign-off on the new partition views, with its DRC markers (via
   stack M6 pads, H-tree width on M6), the VDD to VSS short and 19 slews, all
   listed in `signoff/pending`;
-- flat timing and the flat skew of 183 ps against 100 ps on the final
-  databases, IR drop, and the scan shift simulation on the final netlists;
+- flat hold at the input ports (-26.0 ps at SS), whose budgets count from a
+  mean clock arrival that the partitions move in flat timing; IR drop; the own
+  checks again on the partition of the current RTL;
 - the spine at 43,047 cells against the plan's 16,000, because the plan left
   out the flit registers of the skid, bank, grant and crossbar stages (about
   6,700 flip-flops).
