@@ -23,7 +23,7 @@ Status
 partition build, because the partition was being rebuilt on the current RTL
 at the time. The partition of the current RTL has no routed GDS yet, so
 neither level has a sign-off run on matching layouts. The figures below come
-from the runs named beside them, on commit `58f34a2` or earlier where a run
+from the runs named beside them, on commit `b7d9a5d` or earlier where a run
 record says so.
 
 | target | limit | measured | source |
