@@ -23,8 +23,23 @@ figures before
 set slews [sta::max_slew_violation_count]
 puts "ECO: $slews pins over their slew limit"
 
+# signal nets that the router's last markers name are routed again as well
+set marked {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $report]} {
+  set file [open $report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set marked [$net getName] $net
+    }
+  }
+  close $file
+}
+puts "ECO: [dict size $marked] nets named by the router's markers"
+
 # the margin covers flat timing, which reads hold inside a block a few ps worse
-if {$slews == 0 && min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) >= $::env(ECO_HOLD_MARGIN)} {
+if {$slews == 0 && [dict size $marked] == 0 && min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) >= $::env(ECO_HOLD_MARGIN)} {
   puts "ECO: hold met with margin and no slew over its limit, nothing written"
   exit 0
 }
@@ -49,7 +64,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbos
 detailed_placement
 
 # wires of every net whose cells were added, moved or resized
-set touched {}
+set touched $marked
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
