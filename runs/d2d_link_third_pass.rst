@@ -40,5 +40,30 @@ pins and their reach fix in place. The next run spreads the rest of the logic
 (placement density 0.58 in place of 0.62), keeps the stock reserve on M2 and
 M3 and offers M4 and M5 slightly more (0.15), and lets the detailed router
 take any small overflow that remains. Its global route ended clean in 28 s
-(11 minutes for the first attempt), and its detailed router started from
-11,977 markers and had 2,418 after the first iteration.
+(11 minutes for the first attempt). The tree step placed 2,468 hold buffers
+(4.2% of cell area) and left -0.9 ps on a clock-gate enable.
+
+The detailed router took 2 hours 14 minutes on 6 threads and ran all 64
+iterations::
+
+   11977  2418  2496  504  305  193  151  108  107  96  93  44  26  14
+   ... 14  3  2
+
+It ended with two markers on one net at an SRAM pin (``net3471`` at
+``u_retry/g_bank[1].u_ram``, x 39.8 um, y 88.1 um on M4: a short to the
+SRAM's obstruction and a spacing to VSS). The repair stage on the routed
+database now reroutes the nets that these markers name.
+
+Threshold-voltage recovery found 21.33% SLVT cells (5,795 of 27,162) against
+28% and swapped none.
+
+On the extracted database (the flow's own SPEF, read at SS and FF) the
+partition read -11.8 ps of setup at SS and +1.9 ps of hold at FF, with 50
+pins over their slew limit. The worst setup path runs from the ``ctl_load``
+port to ``lane_active_q[15]`` (-10.1 ps in the flow's final report), a
+register that drives the PHY edge and sits across the partition from the
+``ctl_load`` pin, so its enable crosses the whole block inside the 356 ps left
+by the 533 ps port budget. Register-to-register paths had +72.2 ps. The repair
+stage resized one cell, added 7 buffers on 8 slew-limited nets and 9 hold
+buffers, and rerouted those nets and ``net3471``. It does not repair setup,
+so the port path is still short by about 10 ps.

@@ -36,7 +36,9 @@ record says so.
 | line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sign-off coverage at both levels |
 | partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis, `FIFO_DEPTH` 6 | partition synthesis cell count |
 | top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,047 at synthesis (sign-off size check passes on the top's own logic cells, 39,083) | runs/tx_signoff_first.rst |
-| partition utilization with SRAMs | 53% | 52.7% (114.48 x 93.96 um) | partition floorplan |
+| partition utilization with SRAMs | 53% | 52.6% (114.48 x 93.96 um) | runs/own_checks_first.rst |
+| partition setup slack, SS, extracted | not negative | -11.8 ps (`ctl_load` port path), registers +72.2 ps | runs/d2d_link_third_pass.rst |
+| partition routing | no violation | 2 router markers on one net after 64 iterations | runs/d2d_link_third_pass.rst |
 | top setup and hold slack | not negative | setup +2.4 ps, hold +4.2 ps at SS and +5.0 ps at FF, both modes, on the previous partition views | runs/tx_signoff_first.rst |
 | top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_signoff_first.rst |
 | top DRC and LVS | clean | 406 DRC markers in sampled windows, one VDD to VSS short | runs/tx_signoff_first.rst |
@@ -67,8 +69,10 @@ simulation through all 21 chains), each seen to fail on a planted fault.
 
 Open:
 
-- the partition of the current RTL to GDS and its full sign-off run; its first
-  detailed route did not converge (runs/d2d_link_third_pass.rst);
+- the partition of the current RTL to GDS and its full sign-off run. Its
+  first detailed route did not converge; the second, at a lower placement
+  density, ended with two markers on one net, and its extracted setup is
+  short by about 10 ps on the `ctl_load` port path (runs/d2d_link_third_pass.rst);
 - the top's sign-off on the new partition views, with its DRC markers (via
   stack M6 pads, H-tree width on M6), the VDD to VSS short and 19 slews, all
   listed in `signoff/pending`;
