@@ -67,3 +67,8 @@ by the 533 ps port budget. Register-to-register paths had +72.2 ps. The repair
 stage resized one cell, added 7 buffers on 8 slew-limited nets and 9 hold
 buffers, and rerouted those nets and ``net3471``. It does not repair setup,
 so the port path is still short by about 10 ps.
+
+The repair's detailed route started from 1,186 markers after its first pass,
+because the new buffers and the rerouted nets land in the same crowded bands.
+It had not ended when this record was written, so the partition of the current
+RTL has no finished GDS, no abstract views and no sign-off run yet.
