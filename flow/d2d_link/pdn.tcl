@@ -35,7 +35,10 @@ define_pdn_grid -name straps -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid straps -layer M4 -width 0.12 -spacing 0.15 -pitch 5.4 -offset $m4_offset \
     -number_of_straps $m4_count
 add_pdn_stripe -grid straps -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid straps -layers {M4 M5}
+# one row of cuts, the same array as the core grid's M2 to M5 stack that lands in the strap at
+# each crossing: a 2 x 2 array there overlaps the stack's 1 x 2 array and leaves V4 cuts closer
+# than the deck's spacing (V4.S.1-2-3)
+add_pdn_connect -grid straps -layers {M4 M5} -max_rows 1
 
 # retry-store SRAMs: the core's M5 straps cross them and meet their M4 supply bars
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {1.0 1.0 1.0 1.0}

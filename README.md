@@ -25,6 +25,9 @@ LVS and routing pass at both levels and the partition meets timing; the misses
 (partition slews and V4 spacing, top setup, hold, slews, port skew and IR drop)
 stand in `signoff/pending`. Rows of the table below that name older runs were
 not measured again on these layouts.
+The partition's V4 spacing fault is found and its grid changed
+(runs/d2d_link_v4_cuts.rst); that grid is checked at the floorplan only and
+has not been routed or signed off.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -73,6 +76,8 @@ Open, each in `signoff/pending` with its figure:
 
 - sign-off of the partition's fourth pass and of the top's sixth run, on
   matching layouts, and the own checks again on them;
+- a fifth partition pass on the grid with one row of M4 to M5 cuts (V4
+  spacing), with its routed-database repair and views, and the top on it;
 - the partition's routed-database repair and views of the fourth pass;
 - flat hold at FF on the scan-in paths into the partitions (-7.2 ps), which
   the partition's fast view times about 95 ps more leniently than the flat
