@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
-.PHONY: help ci ci-function ci-link ci-tx model test-model test-depth bench
+.PHONY: help ci ci-function ci-link ci-tx model ingress-equiv test-model test-depth bench
 .PHONY: signoff signoff-link signoff-tx reset-x
 
 help:
@@ -33,6 +33,10 @@ bench:
 
 model:
 	formal/run_models.sh
+
+# the ingress of the second RTL freeze against that of the first (outside CI)
+ingress-equiv:
+	formal/ingress_equiv.sh
 
 test-depth:
 	scripts/depth_variant.sh

@@ -147,6 +147,24 @@ is kept in its model as a switch, and ``make model`` requires it to fail.
      - A new table is applied once nothing has been chosen for output, whatever the FIFO holds.
      - retry pipeline model variant 6, and ``loss``.
 
+Found in layout runs
+--------------------
+
+.. list-table:: Findings of the layout runs
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The fabric valid inputs arrive 400 ps into the cycle and passed the skid's accept, entry choice and flit order logic before the steering selects' registers: 12 cells, 61.6 ps short at SS on the top's seventh run.
+     - serious
+     - The steering selects are decoded for the held front entry and for the accepted flits apart; fabric valid only chooses between the two decodes. No register or output changes.
+     - ``make ingress-equiv`` (sequential equivalence with the first freeze's ingress, and a planted fault that must fail); the top's sign-off bench, mutants and setup check.
+
 Checked and found sound
 -----------------------
 

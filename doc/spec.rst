@@ -550,12 +550,21 @@ port, whose register is the FIFO entry within 25 um of the pins.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at its content of commit ``6398b13``, and
-``rtl/`` has not changed since. The freeze rests on the checks of commit
-``58f34a2``: the eleven testbench runs, coverage of 99.76% of lines and 99.64%
-of branches at the top and 99.40% and 99.17% in the partition with nothing
-excluded, the mutants at both levels (27 of 30 and 20 of 20 at the top, 26 of
-30 and 19 of 20 in the partition), and the top's full sign-off run, in which
-the routed netlist matched the RTL and passed gate-level simulation and timing
-(runs/tx_signoff_first.rst). A later change is made as an ECO on the netlists,
-with its reason entered in the design review.
+The RTL of both levels was first frozen at its content of commit ``6398b13``. The
+freeze rests on the checks of commit ``58f34a2``: the eleven testbench runs,
+coverage of 99.76% of lines and 99.64% of branches at the top and 99.40% and
+99.17% in the partition with nothing excluded, the mutants at both levels (27 of
+30 and 20 of 20 at the top, 26 of 30 and 19 of 20 in the partition), and the
+top's full sign-off run, in which the routed netlist matched the RTL and passed
+gate-level simulation and timing (runs/tx_signoff_first.rst).
+
+The top's seventh layout run missed setup by 61.6 ps on the fabric valid inputs,
+whose path ran through the skid logic into the ingress steering selects. Within
+the same first full pass, the ingress alone was changed: the steering selects are
+decoded for the held front entry and for newly accepted flits apart, and the
+fabric valid bits only choose between them. The registers and every output are
+unchanged; ``make ingress-equiv`` proves the new ingress sequentially equivalent
+to that of ``6398b13`` and fails on a planted fault (design review, finding L1).
+The freeze now stands at the commit that made this change, and the top's sign-off
+reran the bench, coverage, mutants and equivalence on it. A later change is made
+as an ECO on the netlists, with its reason entered in the design review.

@@ -57,7 +57,7 @@ link-route: link-cts
 
 link-finish: link-route
 	$(LINK_STAMP) $(LINK_STAMPS)/finish --outputs $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.gds \
-		--inputs $(LINK_STAMPS)/route flow/common/eco_repair.tcl \
+		--inputs $(LINK_STAMPS)/route flow/common/vt_speedup.tcl \
 		-- $(LINK_MAKE) link-run-finish
 
 LINK_VIEWS = $(LINK_RESULTS)/d2d_link.lef $(foreach corner,slow typ fast,$(LINK_RESULTS)/d2d_link_$(corner).lib)
@@ -102,14 +102,22 @@ link-run-route:
 		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \
 		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
-# hold misses that extraction shows are repaired on the routed database, and the finish runs again
+# Setup misses that extraction shows are repaired on the routed database by swapping cells of
+# the failing paths to SLVT, which shares the footprint, so routing stays (flow/common/vt_speedup.tcl);
+# swaps on paths that then miss hold at the fast corner are taken back. A repair that adds or
+# moves cells was tried and left out: the router, started on the routed database, did not
+# converge (see the partition's fifth pass record).
 link-run-finish:
 	$(LINK_ORFS) do-finish
-	rm -f $(LINK_RESULTS)/5_route_eco.odb
-	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SDC=$(CURDIR)/$(LINK_FUNC_SDC) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=5 ECO_OUTPUT_ODB=$(LINK_RESULTS)/5_route_eco.odb
-	if [ -f $(LINK_RESULTS)/5_route_eco.odb ]; then \
-		mv $(LINK_RESULTS)/5_route_eco.odb $(LINK_RESULTS)/5_route.odb && $(LINK_ORFS) do-finish; fi
+	rm -f $(LINK_RESULTS)/5_route_vt.odb $(LINK_RESULTS)/5_route_vt.speedup
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_slow VT_CORNER=slow \
+		VT_INPUT_ODB=$(LINK_RESULTS)/6_final.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_SPEF=$(LINK_RESULTS)/6_final.spef \
+		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_fast VT_CORNER=fast \
+		VT_INPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_SPEF=$(LINK_RESULTS)/6_final.spef \
+		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
+	if [ -s $(LINK_RESULTS)/5_route_vt.speedup ]; then \
+		mv $(LINK_RESULTS)/5_route_vt.odb $(LINK_RESULTS)/5_route.odb && $(LINK_ORFS) do-finish; fi
 	$(LINK_ORFS) do-gds
 
 # one session for each corner, because with several loaded every view gets the slow

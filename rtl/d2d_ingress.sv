@@ -29,8 +29,10 @@ module d2d_ingress (
   logic                   skid_read_ptr_next;
   logic [3:0]             front_flit_ptr;
   logic [3:0][271:0]      front_flit;
-  logic [3:0]             front_valid_next;
-  logic [3:0][1:0]        order_next;
+  logic [3:0]             held_valid_next;
+  logic [3:0][1:0]        held_order;
+  logic [3:0][1:0]        fill_order;
+  logic                   fill_front;
   logic [3:0][3:0]        steer_select;
   logic [3:0]             queue_room;
   logic [2:0]             move_count;
@@ -90,12 +92,21 @@ module d2d_ingress (
   assign first_size = skid_size[skid_read_ptr];
   assign skid_read_ptr_next = skid_read_ptr ^ (skid_retired != 2'b0);
 
-  // the front order one cycle ahead, for the registered steering selects
-  assign front_valid_next = skid_valid_next[skid_read_ptr_next];
-  assign order_next[0] = 2'd0;
-  assign order_next[1] = {1'b0, front_valid_next[0]};
-  assign order_next[2] = {1'b0, front_valid_next[0]} + {1'b0, front_valid_next[1]};
-  assign order_next[3] = {1'b0, front_valid_next[0]} + {1'b0, front_valid_next[1]} + {1'b0, front_valid_next[2]};
+  // The front entry's valid flits and their order one cycle ahead, for the
+  // registered steering selects. The next front entry is either the entry that
+  // holds flits now or, when the flits accepted this cycle fill it, the accepted
+  // flits. Both are decoded apart, so that fab_valid, which arrives late in the
+  // cycle, passes only through its own short decode and the final choice.
+  assign held_valid_next = skid_valid[skid_read_ptr_next] & ~skid_moved[skid_read_ptr_next];
+  assign fill_front = accept != 4'b0 && skid_write_ptr == skid_read_ptr_next;
+  assign held_order[0] = 2'd0;
+  assign held_order[1] = {1'b0, held_valid_next[0]};
+  assign held_order[2] = {1'b0, held_valid_next[0]} + {1'b0, held_valid_next[1]};
+  assign held_order[3] = {1'b0, held_valid_next[0]} + {1'b0, held_valid_next[1]} + {1'b0, held_valid_next[2]};
+  assign fill_order[0] = 2'd0;
+  assign fill_order[1] = {1'b0, accept[0]};
+  assign fill_order[2] = {1'b0, accept[0]} + {1'b0, accept[1]};
+  assign fill_order[3] = {1'b0, accept[0]} + {1'b0, accept[1]} + {1'b0, accept[2]};
 
   // as many flits of the front entry as the banks have room for
   always_comb begin
@@ -160,7 +171,8 @@ module d2d_ingress (
         steer_select[j] <= 4'b0;
       end else begin
         for (int i = 0; i < 4; i++) begin
-          steer_select[j][i] <= front_valid_next[i] && order_next[i] == slot_next;
+          steer_select[j][i] <= fill_front ? accept[i] && fill_order[i] == slot_next
+                                           : held_valid_next[i] && held_order[i] == slot_next;
         end
       end
     end

@@ -53,6 +53,11 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_BAND_UM = 5
 export CHECKED_SDC = $(SDC_FILE)
 
+# The resizer sees placement estimates, and routed wires came out with slews up to a third
+# higher (37 pins over the limit at SS on the fifth pass), so it repairs with a margin.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+
 # timing repair; the hold margin covers flat timing, which reads hold inside a block a few ps worse
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0

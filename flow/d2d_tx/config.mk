@@ -70,6 +70,10 @@ export CHECKED_SDC = $(SDC_FILE)
 # that extraction shows are left to a repair on the routed database.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
+# The resizer sees placement estimates, and routed wires came out with slews up to a tenth
+# higher (46 pins over the limit at SS on the seventh run), so it repairs with a margin.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
 # clock tree
 export PRE_CTS_TCL = $(TX_HOOKS)/htree.tcl

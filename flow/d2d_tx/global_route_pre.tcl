@@ -9,3 +9,9 @@ if {[info commands ::detailed_placement_default] eq ""} {
     ::detailed_placement_default -max_displacement {150 150} {*}$args
   }
 }
+
+# The resizer's margins serve placement, where wires are estimates. With them also at global
+# route, the repair put six repeaters where the legaliser found no site within its reach
+# (DPL-0036), so the repair on global-route wires goes without them, as on the seventh run.
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN) 0

@@ -149,6 +149,10 @@ foreach inst [$block getInsts] {
     lappend names [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The spine's registers reach the die's corners. On the seventh run one branch buffer drove
+# a wire of about 140 um to a leaf at the far corner, whose port registers came out 56 ps
+# after the mean. Repeaters every 40 um and balanced levels brought the registers more than
+# 30 ps after the mean from 18 to 10 at placement.
 set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $names] -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST)]
+  -buf_list $::env(CTS_BUF_LIST) -distance_between_buffers 40 -balance_levels]
 puts "H-tree: [dict size $taps] partition taps and the spine branch, spine tree on [llength $names] nets"

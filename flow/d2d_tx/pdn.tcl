@@ -44,7 +44,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strip_pitch -offset $strip_offset
 
 # top mesh
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# M8 straps of each rail every 4 um, half the width of the M9 straps: the partitions' M5
+# straps are joined to M8 only where they cross it, and with a strap every 8 um the current
+# of the SRAM row crowded into few stacks (3.5% drop on VDD at the seventh run's layout,
+# with each partition's current drawn where its cells lie; 1.4% with the straps every 4 um)
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 1.2 -pitch 4.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # The stacks from the M5 straps to the 1.6 um M8 straps keep six cut rows, so that their

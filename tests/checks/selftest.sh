@@ -72,6 +72,18 @@ $python scripts/check_physical_figures.py --top "$CHECKS_TOP_ODB" --link "$CHECK
     --top-report "$out/absent_report.json" > "$out/physical_absent.log" 2>&1
 expect physical_figures "$out/physical_absent.log" "ir cannot run"
 
+# top drop with every power three times its figure
+if [ -r "${CHECKS_SIGNOFF:-build/signoff}/d2d_tx/power/instances.tsv" ]; then
+    python3 scripts/check_top_drop.py --top "$CHECKS_TOP_ODB" --link "$CHECKS_LINK_ODB" \
+        --top-power "${CHECKS_SIGNOFF:-build/signoff}/d2d_tx/power/instances.tsv" \
+        --link-power "${CHECKS_SIGNOFF:-build/signoff}/d2d_link/power/instances.tsv" \
+        --power-scale 3 --threads "$threads" "$out/top_drop" > "$out/top_drop.log" 2>&1
+    expect top_drop "$out/top_drop.log" "VDD"
+else
+    echo "SELFTEST FAIL top_drop: no power file of the top's sign-off"
+    failures=$((failures + 1))
+fi
+
 # flat timing and clock figures at SS
 FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK="$out/flat" FLAT_TOP_V="$CHECKS_TOP_V" FLAT_LINK_V="$CHECKS_LINK_V" \
     FLAT_TOP_SPEF="$CHECKS_TOP_SPEF" FLAT_LINK_SPEF="$out/link_scaled.spef" \

@@ -1,0 +1,126 @@
+# Setup repair on the routed database by threshold voltage alone.
+#
+# The three flavours of a cell share one footprint and pin layout, so a cell on a failing
+# setup path can take the SLVT master without any change to placement or routing. Run once
+# with VT_CORNER=slow, which swaps the cells of the worst paths and writes the swap list, and
+# then with VT_CORNER=fast, which takes back every swap on a path that misses hold at the fast
+# corner and writes the database. Each corner is read in a session of its own, on the routed
+# parasitics.
+set corner $::env(VT_CORNER)
+set output $::env(VT_OUTPUT_ODB)
+set swap_list [file rootname $output].speedup
+set margin $::env(VT_SETUP_MARGIN)
+set hold_margin $::env(VT_HOLD_MARGIN)
+
+foreach library $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+  read_liberty $library
+}
+read_db $::env(VT_INPUT_ODB)
+read_spef $::env(VT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VT_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc flavour {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base tag]} {
+    return [list $base $tag]
+  }
+  return {}
+}
+
+proc report {label} {
+  puts [format "%s: setup WNS %.2f ps TNS %.2f ps, hold WNS %.2f ps, slew violations %d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
+}
+
+if {$corner eq "slow"} {
+  report "SS before"
+  set swaps {}
+  for {set round 0} {$round < 20} {incr round} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $margin} break
+    set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max $margin]
+    # the paths' cells first: a swap invalidates the paths that the timer returned
+    set names {}
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {![$pin is_top_level_port]} {
+          dict set names [get_full_name [$pin instance]] 1
+        }
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $names] {
+      set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      set master [$inst getMaster]
+      lassign [flavour [$master getName]] base tag
+      if {$tag eq "" || $tag eq "SL"} continue
+      # cells on the clock network keep their master
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
+      set faster [[ord::get_db] findMaster ${base}SL]
+      if {$faster eq "NULL" || [get_lib_cells -quiet */${base}SL] eq ""} continue
+      $inst swapMaster $faster
+      dict set swaps [$inst getName] [list [$master getName] ${base}SL]
+      incr swapped
+    }
+    report "SS round $round, $swapped swaps"
+    if {$swapped == 0} break
+  }
+  set file [open $swap_list w]
+  dict for {name masters} $swaps {
+    puts $file [list $name {*}$masters]
+  }
+  close $file
+  report "SS after [dict size $swaps] swaps"
+  write_db $output
+  exit 0
+}
+
+# fast corner: take back the swaps on paths that miss hold
+set swaps {}
+set file [open $swap_list]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {[llength $line] == 3} {
+    dict set swaps [lindex $line 0] [lrange $line 1 2]
+  }
+}
+close $file
+report "FF with [dict size $swaps] swaps"
+for {set round 0} {$round < 10} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} break
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    foreach pin [[$path path] pins] {
+      if {![$pin is_top_level_port]} {
+        dict set names [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  set taken 0
+  foreach name [dict keys $names] {
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+    if {$inst eq "NULL" || ![dict exists $swaps [$inst getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $swaps [$inst getName]] 0]]
+    dict unset swaps [$inst getName]
+    incr taken
+  }
+  report "FF round $round, $taken swaps taken back"
+  if {$taken == 0} break
+}
+set file [open $swap_list w]
+dict for {name masters} $swaps {
+  puts $file [list $name {*}$masters]
+}
+close $file
+report "FF after, [dict size $swaps] swaps kept"
+write_db $output
