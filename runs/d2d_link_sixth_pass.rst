@@ -28,7 +28,10 @@ Flow
    ====================== ================================================================
 
 The swap list is ``5_route_vt.speedup`` of the build; the swapped cells keep their footprint
-and pins, so neither placement nor routing changed.
+and pins, so neither placement nor routing changed. The partition ran the first form of the
+script, which took every cell a path lists and left out cells on clock nets; the form in the
+flow now stops each path at its launching register and also swaps the drivers of slew misses,
+of which the partition had none. The partition's finish was not run again with it.
 
 Sign-off
 --------

@@ -27,3 +27,5 @@ d2d_link_v4_probe,d2d_link,floorplan (grid query of VIA45 arrays),,,,,,,runs/d2d
 tx_spine_straps,d2d_tx,placement (stand-in views; grid drop estimate 0.84% / 1.03%),,,,0 at global route,,,runs/tx_spine_straps.rst
 d2d_link_fifth_pass,d2d_link,sign-off before repair,4.7,0,2.3,0,4 router markers (1 short); 2 deck markers (M4.AUX.3),3936.6,runs/d2d_link_fifth_pass.rst
 tx_seventh_run,d2d_tx,sign-off before repair,-61.6,-523.3,0.5,0,0 router markers; drc clean in sampled windows,7295.2,runs/tx_seventh_run.rst
+d2d_link_sixth_pass,d2d_link,sign-off,6.1,0,0.7,0,4 router markers (3 at one SRAM pin edge); drc clean in sampled windows,3935.5,runs/d2d_link_sixth_pass.rst
+tx_eighth_run,d2d_tx,sign-off,5.2,0,-2.9,0,0 router markers; drc clean in sampled windows,7233.1,runs/tx_eighth_run.rst

@@ -60,6 +60,10 @@ dict for {name watts} $link_power {
     set inst [$link_block findInst [string map {[ \\[ ] \\]} $name]]
   }
   if {$inst eq "NULL"} {
+    # names that the tree builder made from a net's name keep its slashes escaped
+    set inst [$link_block findInst [string map {[ \\[ ] \\] / \\/} $name]]
+  }
+  if {$inst eq "NULL"} {
     incr missing
     continue
   }

@@ -1,11 +1,11 @@
-# Setup repair on the routed database by threshold voltage alone.
+# Setup and slew repair on the routed database by threshold voltage alone.
 #
 # The three flavours of a cell share one footprint and pin layout, so a cell on a failing
-# setup path can take the SLVT master without any change to placement or routing. Run once
-# with VT_CORNER=slow, which swaps the cells of the worst paths and writes the swap list, and
-# then with VT_CORNER=fast, which takes back every swap on a path that misses hold at the fast
-# corner and writes the database. Each corner is read in a session of its own, on the routed
-# parasitics.
+# setup path, or the driver of a pin over the slew limit, can take the SLVT master without any
+# change to placement or routing. Run once with VT_CORNER=slow, which swaps the cells of the
+# worst paths and the drivers of slew misses and writes the swap list, and then with
+# VT_CORNER=fast, which takes back every swap on a path that misses hold at the fast corner
+# and writes the database. Each corner is read in a session of its own, on the routed parasitics.
 set corner $::env(VT_CORNER)
 set output $::env(VT_OUTPUT_ODB)
 set swap_list [file rootname $output].speedup
@@ -29,6 +29,19 @@ proc flavour {name} {
   return {}
 }
 
+# Cells of a path's data part: the timer lists the path from its endpoint back to its start
+# and on through the launching register's clock, so the list ends at the first register or port.
+proc data_cells {pins} {
+  set names {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} break
+    lappend names [get_full_name [$pin instance]]
+  }
+  return [lsort -unique $names]
+}
+
 proc report {label} {
   puts [format "%s: setup WNS %.2f ps TNS %.2f ps, hold WNS %.2f ps, slew violations %d" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -45,10 +58,8 @@ if {$corner eq "slow"} {
     # the paths' cells first: a swap invalidates the paths that the timer returned
     set names {}
     foreach path $paths {
-      foreach pin [[$path path] pins] {
-        if {![$pin is_top_level_port]} {
-          dict set names [get_full_name [$pin instance]] 1
-        }
+      foreach name [data_cells [lrange [[$path path] pins] 1 end]] {
+        dict set names $name 1
       }
     }
     set swapped 0
@@ -75,6 +86,38 @@ if {$corner eq "slow"} {
     report "SS round $round, $swapped swaps"
     if {$swapped == 0} break
   }
+  # drivers of pins over the slew limit, in rounds, while the count falls
+  for {set round 0} {$round < 5} {incr round} {
+    set before [sta::max_slew_violation_count]
+    if {$before == 0} break
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [$driver instance]] 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      set master [$inst getMaster]
+      lassign [flavour [$master getName]] base tag
+      if {$tag eq "" || $tag eq "SL"} continue
+      set faster [[ord::get_db] findMaster ${base}SL]
+      if {$faster eq "NULL" || [get_lib_cells -quiet */${base}SL] eq ""} continue
+      $inst swapMaster $faster
+      dict set swaps [$inst getName] [list [$master getName] ${base}SL]
+      incr swapped
+    }
+    report "SS slew round $round, $swapped drivers swapped"
+    if {$swapped == 0 || [sta::max_slew_violation_count] >= $before} break
+  }
   set file [open $swap_list w]
   dict for {name masters} $swaps {
     puts $file [list $name {*}$masters]
@@ -100,10 +143,8 @@ for {set round 0} {$round < 10} {incr round} {
   set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                   -slack_max $hold_margin] {
-    foreach pin [[$path path] pins] {
-      if {![$pin is_top_level_port]} {
-        dict set names [get_full_name [$pin instance]] 1
-      }
+    foreach name [data_cells [lrange [[$path path] pins] 1 end]] {
+      dict set names $name 1
     }
   }
   set taken 0

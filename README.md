@@ -18,82 +18,86 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off.** The partition's fifth pass, on the grid with one row of
-M4 to M5 cuts, was signed off before its routed-database repair
-(runs/d2d_link_fifth_pass.rst): it meets timing at every corner and the V4
-spacing markers are gone, but four router markers, one of them a short to VSS,
-and 37 pins over the slew limit remain. The top's seventh run, on the fifth
-pass's views and the new spine grid (runs/tx_spine_straps.rst), was signed off
-before its routed-database repair (runs/tx_seventh_run.rst): routing, LVS, DRC,
-hold and the partition views' agreement pass; setup misses by 61.6 ps on the
-fabric valid inputs, and slews, port skew, clock pin slew and the drop (2.66% on
-VDD, 3.69% on VSS, now worst over the partitions) remain. The misses stand in
-`signoff/pending`. Figures come from runs with the flow of commit `18cb26b`; rows of the table
-below that name older runs were not measured again on these layouts.
+**Not signed off.** Figures come from the partition's sixth pass
+(runs/d2d_link_sixth_pass.rst) and the top's eighth run on its views
+(runs/tx_eighth_run.rst), built on this machine with the flow of commit `8e45193`
+and the changes of the commit that lands this table; rows that name older runs were not
+measured again. The partition's sign-off is open only on routing and LVS: four router
+markers, three of them a short where one net meets an SRAM pin edge. The top's sign-off
+passes setup at every corner, the clocks (port skew 35.9 ps), routing, LVS, DRC in its
+sampled windows and the views' agreement; open are one hold miss of 2.9 ps at FF, 47 slew
+misses that all sit on one net, the drop on VSS (2.42%, in a row whose reason begins with
+`tool:`, see below) and the partition's open verdict. The misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | bench run `workload`, sign-off bench check |
+| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | bench run `workload`, sign-off bench check at both levels |
 | fabric flit to first lane bit | at most 11 cycles | 8 | bench run `latency`, sign-off bench check |
 | credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall | 3,200 | `make test-depth` |
-| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants, `d2d_tx` |
-| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | runs/d2d_link_fifth_pass.rst (sign-off) |
+| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/tx_eighth_run.rst (sign-off) |
+| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | runs/d2d_link_sixth_pass.rst (sign-off) |
 | line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sign-off coverage at both levels |
-| partition cells | plan 23,000, ceiling 46,000 | 23,445 at synthesis, `FIFO_DEPTH` 6 | runs/d2d_link_signoff_third.rst |
-| top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,047 at synthesis (sign-off size check passes on the top's own logic cells, 39,083) | runs/tx_signoff_first.rst |
-| partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% placed after repair | runs/own_checks_first.rst, runs/d2d_link_fifth_pass.rst (sign-off) |
-| partition setup and hold slack | not negative | setup +4.7 ps at SS, hold +2.3 ps at FF, both modes | runs/d2d_link_fifth_pass.rst (sign-off) |
-| partition routing | no violation | 4 router markers, one a short to VSS | runs/d2d_link_fifth_pass.rst (sign-off) |
-| partition DRC and LVS | clean | 2 M4.AUX.3 markers and the same short; no V4 marker | runs/d2d_link_fifth_pass.rst (sign-off) |
-| partition slews | at most 0.32 ns | 37 pins over at SS (worst 0.419 ns) | runs/d2d_link_fifth_pass.rst (sign-off) |
-| partition static IR drop | 1% | 0.51% | runs/d2d_link_fifth_pass.rst (sign-off) |
-| top setup and hold slack | not negative | setup -61.6 ps at SS (`fab_valid` to `steer_select`, 14 endpoints), hold +0.5 ps | runs/tx_seventh_run.rst (sign-off) |
-| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_seventh_run.rst (sign-off) |
-| top DRC and LVS | clean | clean in 131 sampled windows; LVS passes | runs/tx_seventh_run.rst (sign-off) |
-| top slews | at most 0.32 ns | 46 pins over at SS (worst 0.342 ns) | runs/tx_seventh_run.rst (sign-off) |
-| top static IR drop | 2% | 2.66% VDD, 3.69% VSS | runs/tx_seventh_run.rst (sign-off) |
-| port skew at the top's port registers | 44.4 ps | 56.1 ps at SS | runs/tx_seventh_run.rst (sign-off) |
-| flat timing over both levels | no negative slack | setup -61.6 ps at SS; hold -2.3 ps at FF on two scan-in paths into the partitions | runs/tx_seventh_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 11.5 ps at SS, 6.5 ps at FF | runs/tx_seventh_run.rst (`make check-flat-timing`) |
-| insertion delay | at most 595 ps | 480.5 ps at SS | runs/tx_seventh_run.rst (`make check-flat-timing`) |
-| flat skew over both levels | at most 100 ps | 128.6 ps at SS, 83.7 ps at FF | runs/tx_seventh_run.rst (`make check-flat-timing`) |
-| hold buffers | under 10% of cell area | 5.35% over both levels | runs/tx_seventh_run.rst (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 15.93% over both levels | runs/tx_seventh_run.rst (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_seventh_run.rst (`make check-physical-figures`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_seventh_run.rst (`make scan-shift`) |
-| static IR drop, partition plus top | 3% per rail | 3.12% VDD, 4.20% VSS | runs/tx_seventh_run.rst (`make check-physical-figures`) |
+| partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis | runs/d2d_link_sixth_pass.rst |
+| top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,211 at synthesis (sign-off size check passes on the top's own logic cells, 39,250) | runs/tx_eighth_run.rst |
+| partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% routed | runs/d2d_link_sixth_pass.rst (`make check-physical-figures`) |
+| partition setup and hold slack | not negative | setup +6.1 ps at SS, hold +0.7 ps at FF, both modes | runs/d2d_link_sixth_pass.rst (sign-off) |
+| partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_sixth_pass.rst (sign-off) |
+| partition routing | no violation | 4 router markers (a spacing at a VSS stack, three at an SRAM pin) | runs/d2d_link_sixth_pass.rst (sign-off) |
+| partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS open on the short at the SRAM pin | runs/d2d_link_sixth_pass.rst (sign-off) |
+| partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
+| top setup and hold slack | not negative | setup +5.2 ps at SS; hold -2.9 ps at FF on one scan path | runs/tx_eighth_run.rst (sign-off) |
+| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_eighth_run.rst (sign-off) |
+| top DRC and LVS | clean | clean in 131 sampled windows; LVS passes | runs/tx_eighth_run.rst (sign-off) |
+| top slews | at most 0.32 ns | 47 pins over at SS (worst 0.514 ns), all loads of `net8792` | runs/tx_eighth_run.rst (sign-off) |
+| top static IR drop | 2% | sign-off 1.81% VDD, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_eighth_run.rst (sign-off, `make check-top-drop`) |
+| port skew at the top's port registers | 44.4 ps | 35.9 ps at SS | runs/tx_eighth_run.rst (sign-off) |
+| clock pin slew | 60 ps | 26.2 ps at TT | runs/tx_eighth_run.rst (sign-off) |
+| flat timing over both levels | no negative slack | setup +5.2 ps at SS; hold -7.4 ps at FF on partition status outputs into the spine's `rtt_q` | runs/tx_eighth_run.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | 13.8 ps at SS, 8.1 ps at FF | runs/tx_eighth_run.rst (`make check-flat-timing`) |
+| insertion delay | at most 595 ps | 450.7 ps at SS | runs/tx_eighth_run.rst (`make check-flat-timing`) |
+| flat skew over both levels | at most 100 ps | 98.3 ps at SS, 56.3 ps at FF | runs/tx_eighth_run.rst (`make check-flat-timing`) |
+| hold buffers | under 10% of cell area | 5.14% over both levels | runs/tx_eighth_run.rst (`make check-cell-shares`) |
+| SLVT share of cells | at most 28% | 16.02% over both levels | runs/tx_eighth_run.rst (`make check-cell-shares`) |
+| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_eighth_run.rst (`make check-physical-figures`) |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_eighth_run.rst (`make scan-shift`) |
+| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_eighth_run.rst (`make check-physical-figures`) |
 
 Closed and open
 ---------------
 
 Closed: the specification, interface and review tables; the reference model and
 its 67 tests; the Murphi models of the link protocol and the retry pipeline
-(`make model`, outside CI); the RTL of both levels, frozen at commit `6398b13`
-(Utiel-D2D transmit bridge specification, section RTL freeze); the testbench, eleven runs
-that pass in sign-off's bench check at both levels; the mutants at both levels;
-coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`);
-the project's own checks (flat timing and clock figures, cell shares, floorplan
-figures, scan shift simulation through all 21 chains), each seen to fail on a
-planted fault.
+(`make model`, outside CI); the RTL of both levels, frozen again after the ingress
+change of design review finding L1, which `make ingress-equiv` proves equivalent to the
+first freeze's ingress (Utiel-D2D transmit bridge specification, section RTL freeze); the
+testbench, whose runs pass in sign-off's bench check at both levels; the mutants and
+coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`); the
+project's own checks (flat timing and clock figures, cell shares, floorplan figures, the
+top's drop with the partitions' power map, scan shift simulation through all 21 chains),
+each seen to fail on a planted fault. Closed by the runs of this table: top setup, the
+clocks at the top, partition slews, partition DRC in its sampled windows, flat skew and
+the summed drop.
 
 Open, each in `signoff/pending` with its figure:
 
-- the top's routed-database repair, whose route did not finish in time, for
-  setup on the fabric valid inputs (-61.6 ps), slews and the FF hold of the
-  scan inputs into the partitions (-2.3 ps flat);
-- the spine's late port registers (port skew 56.1 ps, flat skew 128.6 ps) and
-  one clock pin slew of 89.4 ps at TT;
-- the drop over the partitions (2.66% VDD, 3.69% VSS at the top, 3.12% and
-  4.20% with the partition), where the partitions take their current from the
-  M8 straps through few stacks;
-- the partition's four router markers and its short to VSS, which need the
-  cells beside a VSS stack and an SRAM pin moved, and its 37 slew misses,
-  whose routed-database repair has not yet routed clean;
-- the top on the fifth pass's views, with its own routed-database repair and
-  sign-off, which also judges the new spine straps;
-- the spine at 43,047 cells against the plan's 16,000, because the plan left
-  out the flit registers of the skid, bank, grant and crossbar stages (about
-  6,700 flip-flops).
+- the partition's four router markers and its short at an SRAM pin edge; they stand where
+  those of the fifth pass stood, and a repair that moves the cells beside them and routes
+  again on the routed database did not converge on either pass;
+- the top's hold miss of 2.9 ps at FF on one spine scan path, whose hold buffer is already
+  the slowest flavour, and the flat hold misses of up to 7.4 ps at FF from partition status
+  outputs into the spine's `rtt_q` registers, for which the top's own timing shows margin;
+- the top's 47 slew misses on `net8792`, a placement buffer with 69 loads that the repair
+  at global route did not see over the limit;
+- the top's VSS drop: sign-off reads 2.42% where it ties each partition's current to the
+  middle of its supply straps; its row begins with `tool:` and `make check-top-drop`, which
+  draws each partition's current where its cells and SRAMs lie, stands in (1.53%);
+- the top's level verdict, which follows the partition's;
+- the spine at 43,211 cells against the plan's 16,000, because the plan left out the flit
+  registers of the skid, bank, grant and crossbar stages (about 6,700 flip-flops).
+
+A routed-database repair that adds or moves cells is not part of the flow: the router,
+started on the routed database, did not converge (runs/d2d_link_sixth_pass.rst). The
+finish step repairs setup and slews by swapping cells to SLVT, which needs no routing.
 
 Building
 --------
@@ -110,9 +114,10 @@ Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make tx-gpl`, `make tx-cts`, `make tx-finish` | the top through placement, the H-tree, and to GDS |
 | `make tx-ir-estimate` | the flow's drop estimate of the top's grid at placement, fed at the sign-off bumps |
 | `make link-picture`, `make tx-picture` | the routed layout pictures in `runs/` |
-| `make checks`, `make checks-selftest` | flat timing and clock figures, cell shares, floorplan figures, and their planted faults |
+| `make checks`, `make checks-selftest` | flat timing and clock figures, cell shares, floorplan figures, the top's drop with the partitions' power map (`make check-top-drop`, after sign-off at both levels), and their planted faults |
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation through every chain, and its planted faults |
 | `make model` | Murphi model checks of the link protocol (outside CI) |
+| `make ingress-equiv` | the ingress against that of the first RTL freeze, in Yosys (outside CI) |
 | `make bench` | the testbench's runs in Verilator |
 | `make test-depth` | the credit-loop check at a FIFO depth of 4 |
 
