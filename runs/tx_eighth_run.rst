@@ -22,6 +22,9 @@ timing in the partition's Liberty; sign-off read the views after it). Sign-off w
 - resizer margins of 25% on slew and 20% on capacitance at placement, none at global route
   (with them there, six repeaters found no legal site, DPL-0036);
 - finish: setup and slew repair by SLVT swaps on the routed database (``flow/common/vt_speedup.tcl``).
+  The run used the script before its last change, which stops each path's cells at the
+  launching register; that form took every cell a path lists and left out cells on clock
+  nets, and the swaps it made were the 10 setup and 11 slew swaps below.
 
 Flow
 ----

@@ -20,9 +20,8 @@ Status
 
 **Not signed off.** Figures come from the partition's sixth pass
 (runs/d2d_link_sixth_pass.rst) and the top's eighth run on its views
-(runs/tx_eighth_run.rst), built on this machine with the flow of commit `8e45193`
-and the changes of the commit that lands this table; rows that name older runs were not
-measured again. The partition's sign-off is open only on routing and LVS: four router
+(runs/tx_eighth_run.rst), built on this machine with the flow of commit `807f057`; rows that name older runs were
+not measured again. The partition's sign-off is open only on routing and LVS: four router
 markers, three of them a short where one net meets an SRAM pin edge. The top's sign-off
 passes setup at every corner, the clocks (port skew 35.9 ps), routing, LVS, DRC in its
 sampled windows and the views' agreement; open are one hold miss of 2.9 ps at FF, 47 slew
