@@ -79,11 +79,13 @@ tx-place: tx-gpl
 tx-cts: tx-place
 	$(TX_STAMP) $(TX_STAMPS)/cts --outputs $(TX_RESULTS)/4_cts.odb \
 		--inputs $(TX_STAMPS)/place $(TX_FUNC_SDC) $(TX_SHIFT_SDC) flow/d2d_tx/htree.tcl flow/d2d_tx/cts_post.tcl flow/d2d_tx/clock_balance.tcl flow/d2d_tx/partition_clock.tcl \
+		flow/d2d_tx/edge_margin.tcl \
 		-- $(TX_MAKE) tx-run-cts
 
 tx-route: tx-cts
 	$(TX_STAMP) $(TX_STAMPS)/route --outputs $(TX_RESULTS)/5_route.odb \
-		--inputs $(TX_STAMPS)/cts flow/d2d_tx/global_route_pre.tcl flow/common/vt_recover.tcl \
+		--inputs $(TX_STAMPS)/cts flow/d2d_tx/global_route_pre.tcl flow/d2d_tx/global_route_post.tcl \
+		flow/d2d_tx/edge_margin.tcl flow/common/vt_recover.tcl \
 		-- $(TX_MAKE) tx-run-route
 
 tx-finish: tx-route

@@ -78,6 +78,9 @@ export CAP_MARGIN = 20
 # clock tree
 export PRE_CTS_TCL = $(TX_HOOKS)/htree.tcl
 export POST_CTS_TCL = $(TX_HOOKS)/cts_post.tcl
+# hold uncertainty at the partitions' edges while the top repairs hold (flow/d2d_tx/edge_margin.tcl)
+export EDGE_HOLD_UNCERTAINTY_PARTITION = 20
+export EDGE_HOLD_UNCERTAINTY_SPINE = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
@@ -86,3 +89,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TX_HOOKS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TX_HOOKS)/global_route_pre.tcl
+# slew and shift-mode hold repaired again on global-route wires after the stock repairs
+export POST_GLOBAL_ROUTE_TCL = $(TX_HOOKS)/global_route_post.tcl

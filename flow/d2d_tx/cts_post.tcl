@@ -72,52 +72,7 @@ match_branch [get_nets clk_core_spine] [expr {[arrival [get_pins u_link0/clk_cor
 source $::env(TX_HOOKS)/clock_balance.tcl
 detailed_placement
 
-# Hold margin at the partitions' edges
-# Flat timing of the seventh run read hold on scan_in into the partitions' first scan
-# registers 14 ps worse than the top did with the partitions' views (-2.3 ps against
-# +12), and on partition outputs into the spine's registers a few ps worse. While the top
-# repairs hold, those checks carry 12 ps more hold uncertainty than the clock's 8 ps: the
-# partitions' clock pins, and the clock pins of the spine's registers that partition
-# outputs reach.
-proc partition_edge_margin {} {
-  set block [ord::get_db_block]
-  set pins [get_pins u_link*/clk_core]
-  set frontier {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend frontier [$iterm getNet]
-      }
-    }
-  }
-  # through buffers and logic, a few cells deep, to the first registers
-  set seen {}
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] 1
-        if {[$master findMTerm CLK] ne "NULL"} {
-          lappend pins [sta::find_pin "[$inst getName]/CLK"]
-          continue
-        }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  set_clock_uncertainty -hold 20 $pins
-  puts "partition edges: [llength $pins] clock pins with 20 ps of hold uncertainty"
-}
+source $::env(TX_HOOKS)/edge_margin.tcl
 
 # port budgets follow the tree
 source $::env(TX_SDC)
