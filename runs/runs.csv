@@ -29,3 +29,9 @@ d2d_link_fifth_pass,d2d_link,sign-off before repair,4.7,0,2.3,0,4 router markers
 tx_seventh_run,d2d_tx,sign-off before repair,-61.6,-523.3,0.5,0,0 router markers; drc clean in sampled windows,7295.2,runs/tx_seventh_run.rst
 d2d_link_sixth_pass,d2d_link,sign-off,6.1,0,0.7,0,4 router markers (3 at one SRAM pin edge); drc clean in sampled windows,3935.5,runs/d2d_link_sixth_pass.rst
 tx_eighth_run,d2d_tx,sign-off,5.2,0,-2.9,0,0 router markers; drc clean in sampled windows,7233.1,runs/tx_eighth_run.rst
+d2d_link_trial_keepout_2p5,d2d_link,global route (keep-out; rows 2.5 um from SRAM pins),,,,50,,,runs/d2d_link_seventh_pass.rst
+d2d_link_trial_keepout_1p0,d2d_link,global route (keep-out; rows 1.0 um from SRAM pins; flow estimate),-31.1,,,0,,,runs/d2d_link_seventh_pass.rst
+d2d_link_trial_keepout_2p0,d2d_link,finish before sign-off (keep-out; rows 2.0 um from SRAM pins; flow extraction),-3.3,-8.4,-23.2,0,2 router markers (1 short at an SRAM pin edge),,runs/d2d_link_seventh_pass.rst
+d2d_link_seventh_pass,d2d_link,detailed route (stopped; sixth pass placement; M5 obstructed at SRAM pin edges),,,,0,8 router markers (2 shorts) at the VSS stack column,,runs/d2d_link_seventh_pass.rst
+tx_trial_edge30,d2d_tx,global route (eighth run's placement; 30 ps on all partition-edge clock pins; flow estimate),-19.6,-152.6,10.8,0,,,runs/tx_ninth_run.rst
+tx_ninth_run,d2d_tx,sign-off,10.8,0,-1.8,0,0 router markers; drc clean in 131 sampled windows,7233.9,runs/tx_ninth_run.rst

@@ -19,47 +19,54 @@ Status
 ------
 
 **Not signed off.** Figures come from the partition's sixth pass
-(runs/d2d_link_sixth_pass.rst) and the top's eighth run on its views
-(runs/tx_eighth_run.rst), built on this machine with the flow of commit `807f057`; rows that name older runs were
-not measured again. The partition's sign-off is open only on routing and LVS: four router
-markers, three of them a short where one net meets an SRAM pin edge. The top's sign-off
-passes setup at every corner, the clocks (port skew 35.9 ps), routing, LVS, DRC in its
-sampled windows and the views' agreement; open are one hold miss of 2.9 ps at FF, 47 slew
-misses that all sit on one net, the drop on VSS (2.42%, in a row whose reason begins with
-`tool:`, see below) and the partition's open verdict. The misses stand in `signoff/pending`.
+(runs/d2d_link_sixth_pass.rst) and the top's ninth run on its views (runs/tx_ninth_run.rst),
+built on this machine: the partition with the flow of commit `8e45193` (its finish with the
+first form of the SLVT swap script, as its record says), the top with the flow of commit
+`886620c`; rows that name older runs were not measured again. The partition's sign-off is
+open only on routing and LVS: four router markers, three of them a short where one net meets
+an SRAM pin edge. Its seventh pass (runs/d2d_link_seventh_pass.rst) obstructed M5 at the
+SRAM pin edges, which removed that kind of marker, but left 8 markers at a strap column in
+the FIFO and was stopped; the sixth pass stays. The top's sign-off of the ninth run passes
+setup at every corner, routing, LVS, DRC in its sampled windows and the views' agreement,
+and fails the port skew (67.6 ps against 44.4 ps, the eighth run had 35.9 ps; its row in
+`signoff/pending` was written after the run); open are hold -1.8 ps at FF on two fabric
+input paths, 24 slew misses on one net, the drop on VSS (2.42%, in a row whose reason begins
+with `tool:`, see below) and the partition's open verdict. Flat timing over both levels
+fails hold by up to 41.4 ps at FF and flat skew (158.8 ps). The misses stand in
+`signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | bench run `workload`, sign-off bench check at both levels |
 | fabric flit to first lane bit | at most 11 cycles | 8 | bench run `latency`, sign-off bench check |
 | credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall | 3,200 | `make test-depth` |
-| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/tx_eighth_run.rst (sign-off) |
+| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/tx_ninth_run.rst (sign-off) |
 | mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | runs/d2d_link_sixth_pass.rst (sign-off) |
 | line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sign-off coverage at both levels |
 | partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis | runs/d2d_link_sixth_pass.rst |
-| top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,211 at synthesis (sign-off size check passes on the top's own logic cells, 39,250) | runs/tx_eighth_run.rst |
+| top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,207 at synthesis (sign-off size check passes) | runs/tx_ninth_run.rst |
 | partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% routed | runs/d2d_link_sixth_pass.rst (`make check-physical-figures`) |
 | partition setup and hold slack | not negative | setup +6.1 ps at SS, hold +0.7 ps at FF, both modes | runs/d2d_link_sixth_pass.rst (sign-off) |
 | partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_sixth_pass.rst (sign-off) |
 | partition routing | no violation | 4 router markers (a spacing at a VSS stack, three at an SRAM pin) | runs/d2d_link_sixth_pass.rst (sign-off) |
 | partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS open on the short at the SRAM pin | runs/d2d_link_sixth_pass.rst (sign-off) |
 | partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
-| top setup and hold slack | not negative | setup +5.2 ps at SS; hold -2.9 ps at FF on one scan path | runs/tx_eighth_run.rst (sign-off) |
-| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_eighth_run.rst (sign-off) |
-| top DRC and LVS | clean | clean in 131 sampled windows; LVS passes | runs/tx_eighth_run.rst (sign-off) |
-| top slews | at most 0.32 ns | 47 pins over at SS (worst 0.514 ns), all loads of `net8792` | runs/tx_eighth_run.rst (sign-off) |
-| top static IR drop | 2% | sign-off 1.81% VDD, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_eighth_run.rst (sign-off, `make check-top-drop`) |
-| port skew at the top's port registers | 44.4 ps | 35.9 ps at SS | runs/tx_eighth_run.rst (sign-off) |
-| clock pin slew | 60 ps | 26.2 ps at TT | runs/tx_eighth_run.rst (sign-off) |
-| flat timing over both levels | no negative slack | setup +5.2 ps at SS; hold -7.4 ps at FF on partition status outputs into the spine's `rtt_q` | runs/tx_eighth_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 13.8 ps at SS, 8.1 ps at FF | runs/tx_eighth_run.rst (`make check-flat-timing`) |
-| insertion delay | at most 595 ps | 450.7 ps at SS | runs/tx_eighth_run.rst (`make check-flat-timing`) |
-| flat skew over both levels | at most 100 ps | 98.3 ps at SS, 56.3 ps at FF | runs/tx_eighth_run.rst (`make check-flat-timing`) |
-| hold buffers | under 10% of cell area | 5.14% over both levels | runs/tx_eighth_run.rst (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 16.02% over both levels | runs/tx_eighth_run.rst (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_eighth_run.rst (`make check-physical-figures`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_eighth_run.rst (`make scan-shift`) |
-| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_eighth_run.rst (`make check-physical-figures`) |
+| top setup and hold slack | not negative | setup +10.8 ps at SS; hold -1.8 ps at FF on two fabric input paths | runs/tx_ninth_run.rst (sign-off) |
+| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_ninth_run.rst (sign-off) |
+| top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_ninth_run.rst (sign-off) |
+| top slews | at most 0.32 ns | 24 pins over at SS (worst 0.348 ns), all loads of `net7276` | runs/tx_ninth_run.rst (sign-off) |
+| top static IR drop | 2% | sign-off 1.81% VDD, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_ninth_run.rst (sign-off, `make check-top-drop`) |
+| port skew at the top's port registers | 44.4 ps | 67.6 ps at SS (fails) | runs/tx_ninth_run.rst (sign-off) |
+| clock pin slew | 60 ps | 20.0 ps at TT | runs/tx_ninth_run.rst (sign-off) |
+| flat timing over both levels | no negative slack | setup +10.8 ps at SS; hold -41.4 ps at FF on partition status outputs into the spine's `lane_good_q` | runs/tx_ninth_run.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | 10.7 ps at SS, 5.6 ps at FF | runs/tx_ninth_run.rst (`make check-flat-timing`) |
+| insertion delay | at most 595 ps | 512.1 ps at SS | runs/tx_ninth_run.rst (`make check-flat-timing`) |
+| flat skew over both levels | at most 100 ps | 158.8 ps at SS, 105.3 ps at FF (fails) | runs/tx_ninth_run.rst (`make check-flat-timing`) |
+| hold buffers | under 10% of cell area | 5.19% over both levels | runs/tx_ninth_run.rst (`make check-cell-shares`) |
+| SLVT share of cells | at most 28% | 16.01% over both levels | runs/tx_ninth_run.rst (`make check-cell-shares`) |
+| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_ninth_run.rst (`make check-physical-figures`) |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_ninth_run.rst (`make scan-shift`) |
+| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_ninth_run.rst (`make check-physical-figures`) |
 
 Closed and open
 ---------------
@@ -73,26 +80,35 @@ testbench, whose runs pass in sign-off's bench check at both levels; the mutants
 coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`); the
 project's own checks (flat timing and clock figures, cell shares, floorplan figures, the
 top's drop with the partitions' power map, scan shift simulation through all 21 chains),
-each seen to fail on a planted fault. Closed by the runs of this table: top setup, the
-clocks at the top, partition slews, partition DRC in its sampled windows, flat skew and
-the summed drop.
+each seen to fail on a planted fault. Closed by the runs of this table: top setup, top
+clock pin slew, partition slews, partition DRC in its sampled windows, tap spread,
+insertion, cell shares and the summed drop.
 
 Open, each in `signoff/pending` with its figure:
 
-- the partition's four router markers and its short at an SRAM pin edge; they stand where
-  those of the fifth pass stood, and a repair that moves the cells beside them and routes
-  again on the routed database did not converge on either pass;
-- the top's hold miss of 2.9 ps at FF on one spine scan path, whose hold buffer is already
-  the slowest flavour, and the flat hold misses of up to 7.4 ps at FF from partition status
-  outputs into the spine's `rtt_q` registers, for which the top's own timing shows margin;
-- the top's 47 slew misses on `net8792`, a placement buffer with 69 loads that the repair
-  at global route did not see over the limit;
+- the partition's four router markers and its short at an SRAM pin edge. A repair that moves
+  the cells beside them and routes again on the routed database did not converge; M5
+  obstructed along the SRAM pin edges (the seventh pass, an option of the partition's
+  global-route hook, off by default) removed the pin-edge markers but left 8 at the VSS stack
+  column beside the flit regions, and trials that kept cells off that column lost timing;
+- the top's port skew, 67.6 ps at SS against 44.4 ps: the ninth run's placement, against the
+  partition's views after their SLVT swap, gave a tree with a few slow spine leaves (35.9 ps
+  in the eighth run);
+- the top's hold miss of 1.8 ps at FF on two fabric input paths;
+- flat hold, up to 41.4 ps at FF from partition status outputs into the spine's
+  `lane_good_q` registers: the partition's fast view reads such a path 96 ps later than the
+  partition's cells do, so the top's own timing passes it; and flat skew, 158.8 ps at SS;
+- the top's 24 slew misses on `net7276`, a placement buffer with 59 loads, which the new slew
+  repair on global-route wires saw under the limit;
 - the top's VSS drop: sign-off reads 2.42% where it ties each partition's current to the
   middle of its supply straps; its row begins with `tool:` and `make check-top-drop`, which
   draws each partition's current where its cells and SRAMs lie, stands in (1.53%);
 - the top's level verdict, which follows the partition's;
-- the spine at 43,211 cells against the plan's 16,000, because the plan left out the flit
+- the spine at 43,207 cells against the plan's 16,000, because the plan left out the flit
   registers of the skid, bank, grant and crossbar stages (about 6,700 flip-flops).
+
+Against the eighth run (runs/tx_eighth_run.rst), the ninth closed the scan hold miss and
+`net8792`'s 47 slew misses, and lost the port skew and flat skew, which the eighth run passed.
 
 A routed-database repair that adds or moves cells is not part of the flow: the router,
 started on the routed database, did not converge (runs/d2d_link_sixth_pass.rst). The
