@@ -125,7 +125,8 @@ Why flat hold fails where the top's own timing passes. On the worst path the top
 partition's fast view, reads 211.3 ps from ``u_link2/clk_core`` to ``sts_lane_good[2]`` and
 73.0 ps through the AND2 behind it; flat timing reads 176.6 ps and 11.8 ps. The view's arc and
 its output slew make the path 96 ps later than the partition's cells do, which hides hold at
-the top; the 30 ps of uncertainty on the spine's registers cannot cover that. The capture
+the top. The fast view gives each output pin one arc from ``clk_core`` (for this pin 211.4 ps
+at 1.44 fF in ``d2d_link_fast.lib``), which the top reads for hold as for setup; the 30 ps of uncertainty on the spine's registers cannot cover that. The capture
 clock of ``lane_good_q[34]`` is late too: its leaf buffer takes 58.4 ps in flat timing at FF,
 where the buffers above it take 14 to 28 ps each. The next step is the partition's fast view at its output pins, and hold repair of
 these paths in flat timing.
