@@ -29,10 +29,10 @@ SRAM pin edges, which removed that kind of marker, but left 8 markers at a strap
 the FIFO and was stopped; the sixth pass stays. The top's sign-off of the ninth run passes
 setup at every corner, routing, LVS, DRC in its sampled windows and the views' agreement,
 and is open on the port skew (67.6 ps against 44.4 ps, the eighth run had 35.9 ps), hold
-hold -1.8 ps at FF on two fabric input paths, 24 slew misses on one net, the drop on VSS
-(2.42%, in a row whose reason begins with `tool:`, see below) and the partition's open
-verdict. Flat timing over both levels fails hold by up to 41.4 ps at FF and flat skew (158.8
-ps). The misses stand in `signoff/pending`.
+-1.8 ps at FF on two fabric input paths, 24 slew misses on one net, the drop on VSS (2.42%,
+in a row whose reason begins with `tool:`, see below) and the partition's open verdict. Flat
+timing over both levels fails hold by up to 41.4 ps at FF and flat skew (158.8 ps). The
+misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
