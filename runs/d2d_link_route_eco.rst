@@ -1,0 +1,63 @@
+Partition route repair on the routed database
+=============================================
+
+The partition's full route leaves four markers from its 19th pass on: an M3 spacing of
+``u_fifo/_1656_`` to the VSS stack at (93.2, 63.7) and three M4 shorts where ``net3603`` meets
+the pin edge of ``u_retry/g_bank[3].u_ram`` at (83.2 to 83.5, 89.7). The rebuild of the sixth
+pass on this machine gave the same four (``5_route_drc.rpt``). This record covers a repair on a
+copy of that build, at 3 threads, by ``flow/d2d_link/route_eco.tcl``, which is not part of the
+flow.
+
+Why the earlier repair stopped
+------------------------------
+
+Started on the routed database without fill or fillers and with the flow's router arguments,
+the router still stopped in its first pass, on the same two pins both times
+(``u_fifo/g_entry[4].held[11]/D`` and ``g_entry[0].held[47]/SE``, DRT-1231), after 14
+markers at 30 to 50% of the pass. The first pass builds each tile of 7 global-routing cells
+(3.99 um) from the wires already there. Where a planar M2 wire ends exactly on a tile edge
+inside a pin (``net5198`` ends at x 91.767 um, the edge lies at 91.770 um), the pin falls in a
+tile that holds none of its access points. A query on the routed database found 17 such pins
+on 17 nets, both failing pins among them, six of the nets being scan enables with 29 to 55
+pins.
+
+Repair
+------
+
+The script takes up those 17 nets with ``net3603`` and ``u_fifo/_1656_`` and runs the
+router with the flow's arguments, then places fillers again.
+
+.. table:: Router markers by pass (copy of the sixth pass rebuild)
+
+   ======= ===== ===== ==== === === ===== ======= ======= ========
+   pass    0     1     2    3   4   5-7   10-11   15-17   18-20
+   ======= ===== ===== ==== === === ===== ======= ======= ========
+   markers 227   109   73   7   7   3     3       3       1
+   ======= ===== ===== ==== === === ===== ======= ======= ========
+
+The spacing at the VSS stack was gone from the 5th pass. ``net3603`` came back to the SRAM pin
+edge until the 17th pass and cleared at the 18th. The marker left is a new M3 short between
+``net3600`` and ``u_retry/ram_rdata[192]`` at (83.45, 71.19), beside the lower corner of the
+same SRAM's pin edge. The router took 22 min and the script 25 min 37 s.
+
+.. table:: Partition finish before and after the repair (the flow's finish steps on the copy)
+
+   ============================ ============ ============
+   item                         before       after
+   ============================ ============ ============
+   router markers               4            1 (M3 short)
+   setup at finish, SS          +4.99 ps     +5.77 ps
+   worst hold at finish         +1.09 ps     +1.58 ps
+   slew, cap, fanout misses     0            0
+   SLVT swaps at finish         14           14, the same
+   wire length                  196,765 um   196,759 um
+   ============================ ============ ============
+
+Outcome
+-------
+
+The repair moves the short rather than removing it, so LVS would still fail, and it is not
+part of the flow. Sign-off, DRC and LVS were not run on the copy, and the finish was run on the
+trial's database, not on a second run of the script. The next attempt is to take up
+``net3600`` and ``ram_rdata[192]`` as well, with a temporary M3 and M4 obstruction along that
+SRAM's lower pin edge.
