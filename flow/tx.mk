@@ -78,7 +78,8 @@ tx-place: tx-gpl
 
 tx-cts: tx-place
 	$(TX_STAMP) $(TX_STAMPS)/cts --outputs $(TX_RESULTS)/4_cts.odb \
-		--inputs $(TX_STAMPS)/place $(TX_FUNC_SDC) $(TX_SHIFT_SDC) flow/d2d_tx/htree.tcl flow/d2d_tx/cts_post.tcl flow/d2d_tx/clock_balance.tcl flow/d2d_tx/partition_clock.tcl \
+		--inputs $(TX_STAMPS)/place $(TX_FUNC_SDC) $(TX_SHIFT_SDC) flow/d2d_tx/htree.tcl flow/d2d_tx/cts_post.tcl flow/d2d_tx/clock_arms.tcl flow/d2d_tx/clock_balance.tcl \
+		flow/d2d_tx/partition_clock.tcl \
 		flow/d2d_tx/edge_margin.tcl \
 		-- $(TX_MAKE) tx-run-cts
 
@@ -90,7 +91,7 @@ tx-route: tx-cts
 
 tx-finish: tx-route
 	$(TX_STAMP) $(TX_STAMPS)/finish --outputs $(TX_RESULTS)/6_final.odb $(TX_RESULTS)/6_final.gds \
-		--inputs $(TX_STAMPS)/route flow/common/vt_speedup.tcl \
+		--inputs $(TX_STAMPS)/route flow/common/vt_speedup.tcl flow/common/vt_hold.tcl \
 		-- $(TX_MAKE) tx-run-finish
 
 # the top's step of CI, after the partition's floorplan: its constraints on the netlist, then its floorplan
@@ -162,17 +163,25 @@ tx-run-route:
 # the failing paths to SLVT, which shares the footprint, so routing stays (flow/common/vt_speedup.tcl);
 # swaps on paths that then miss hold at the fast corner are taken back. A repair that adds or
 # moves cells was tried and left out: the router, started on the routed database, did not
-# converge (see the partition's fifth pass record).
+# converge (see the partition's fifth pass record). Hold misses left at the fast corner are then
+# repaired the other way, by slower flavours on their paths, each kept only where setup still
+# holds at the slow corner (flow/common/vt_hold.tcl).
 tx-run-finish:
 	$(TX_ORFS) do-finish
-	rm -f $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route_vt.speedup
+	rm -f $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route_vt.speedup $(TX_RESULTS)/5_route_vt.slowdown
 	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_slow VT_CORNER=slow \
 		VT_INPUT_ODB=$(TX_RESULTS)/6_final.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_SPEF=$(TX_RESULTS)/6_final.spef \
 		VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
 	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_fast VT_CORNER=fast \
 		VT_INPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_SPEF=$(TX_RESULTS)/6_final.spef \
 		VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
-	if [ -s $(TX_RESULTS)/5_route_vt.speedup ]; then \
+	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_hold.tcl RUN_LOG_NAME_STEM=6_vt_hold_fast VT_CORNER=fast \
+		VT_INPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_SPEF=$(TX_RESULTS)/6_final.spef \
+		VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
+	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_hold.tcl RUN_LOG_NAME_STEM=6_vt_hold_slow VT_CORNER=slow \
+		VT_INPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_SPEF=$(TX_RESULTS)/6_final.spef \
+		VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
+	if [ -s $(TX_RESULTS)/5_route_vt.speedup ] || [ -s $(TX_RESULTS)/5_route_vt.slowdown ]; then \
 		mv $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	$(TX_ORFS) do-gds
 

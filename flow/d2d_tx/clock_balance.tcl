@@ -41,7 +41,7 @@ dict for {driver entries} $far {
   puts [format "clock balance: %d registers over %.0f um from %s, buffered at (%.1f, %.1f)" \
     [llength $pins] $balance_reach $driver $x $y]
   insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name clock_near_$index -net_name clock_near_$index
+    -buffer_name clock_near_$index -net_name clock_near_wire_$index
   incr index
 }
 estimate_parasitics -placement

@@ -80,8 +80,15 @@ export PRE_CTS_TCL = $(TX_HOOKS)/htree.tcl
 export POST_CTS_TCL = $(TX_HOOKS)/cts_post.tcl
 # hold uncertainty at the partitions' edges while the top repairs hold (flow/d2d_tx/edge_margin.tcl)
 export EDGE_HOLD_UNCERTAINTY_PARTITION = 20
-export EDGE_HOLD_UNCERTAINTY_SPINE = 30
+export EDGE_HOLD_UNCERTAINTY_SPINE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
+# the spine's tree (flow/d2d_tx/htree.tcl): clusters of up to 30 registers within 60 um,
+# repeaters every 80 um; leaves more than SPINE_ARM_MARGIN ps after the median go on arms of
+# their own (flow/d2d_tx/clock_arms.tcl)
+export SPINE_BUFFER_DISTANCE = 80
+export SPINE_CLUSTER_SIZE = 30
+export SPINE_CLUSTER_DIAMETER = 60
+export SPINE_ARM_MARGIN = 10
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # routing
@@ -91,3 +98,6 @@ export FASTROUTE_TCL = $(TX_HOOKS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TX_HOOKS)/global_route_pre.tcl
 # slew and shift-mode hold repaired again on global-route wires after the stock repairs
 export POST_GLOBAL_ROUTE_TCL = $(TX_HOOKS)/global_route_post.tcl
+export GRT_SLEW_MARGIN = 30
+export GRT_CAP_MARGIN = 20
+export GRT_MAX_FANOUT = 40

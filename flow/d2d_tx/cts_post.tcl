@@ -52,10 +52,12 @@ proc match_branch {net target} {
     }
     insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L \
       -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27 * ($stage + 1)}]] \
-      -buffer_name branch_delay_$stage -net_name branch_delay_$stage
+      -buffer_name branch_delay_$stage -net_name branch_clock_$stage
     estimate_parasitics -placement
   }
 }
+
+source $::env(TX_HOOKS)/clock_arms.tcl
 
 # gated branches brought to the rest of the spine
 # The tree builder balances each gated net on its own, and its registers came

@@ -6,8 +6,11 @@
 # partitions' clock pins, and the clock pins of the spine's registers that partition
 # outputs reach. With 20 ps on both (the eighth run) flat timing passed hold into the
 # partitions and still read it 7.4 ps short at FF on partition status outputs into the spine's
-# rtt_q registers; the spine's registers so reached carry EDGE_HOLD_UNCERTAINTY_SPINE (30 ps),
-# the partitions' clock pins EDGE_HOLD_UNCERTAINTY_PARTITION (20 ps). The constraints written
+# rtt_q registers; the spine's registers so reached carry EDGE_HOLD_UNCERTAINTY_SPINE,
+# the partitions' clock pins EDGE_HOLD_UNCERTAINTY_PARTITION (20 ps). With 30 ps on the spine
+# (ninth run) flat timing read hold 41.4 ps short at FF on partition lane status outputs into
+# the spine's lane_good_q registers, whose clock leaves were among the late ones in the edge
+# strips; the spine's margin is 60 ps from the tenth run on. The constraints written
 # after the tree keep these pin uncertainties, so the repair at global route works to them too.
 proc partition_edge_margin {} {
   set block [ord::get_db_block]

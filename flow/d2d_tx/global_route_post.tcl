@@ -4,7 +4,9 @@
 # net over the limit. In the eighth run, net8792 (a BUFx5 with 68 loads over a 99 um span,
 # a driver that the repair of setup had left there) was routed mostly on M2 and M3 and
 # reached 0.51 ns at SS against the limit of 0.32 ns (47 pins over). Slew is repaired once
-# more here, after the timing repair, without margins.
+# more here, after the timing repair. With no margin (ninth run), net7276 read under the limit
+# here and 9% over it once routed and extracted (0.348 ns, 24 pins), so the repair keeps the
+# margins GRT_SLEW_MARGIN and GRT_CAP_MARGIN.
 #
 # Shift hold. The stock repair at global route works under the functional constraints, which
 # hold scan_en low and so take the hold checks off the scan inputs; shift paths were last
@@ -22,7 +24,48 @@ proc report_slew_misses {label} {
 
 estimate_parasitics -global_routing
 report_slew_misses "before"
-repair_design_helper
+
+# Nets that run over a partition for more than 40 um are kept out of the repair with margins.
+# Its repeaters land on the line between the pins, and inside a partition the legaliser of
+# the repair finds no site within 500 sites and 100 rows (DPL-0036 on wire14730 in the first
+# attempt of the tenth run). The stock repair, without margins, has already served them.
+set block [ord::get_db_block]
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  if {[llength $boxes] < 2} continue
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  foreach box $partitions {
+    set width [expr {min($x_max, [$box xMax]) - max($x_min, [$box xMin])}]
+    set height [expr {min($y_max, [$box yMax]) - max($y_min, [$box yMin])}]
+    if {$width >= 0 && $height >= 0 && ($width > $reach || $height > $reach)} {
+      $net setDoNotTouch 1
+      lappend held $net
+      break
+    }
+  }
+}
+puts "global route repairs: [llength $held] nets over partitions held out of the repair with margins"
+
+# In the first attempt of the tenth run a BUFx10 in the channel drove 125 loads (net8047), read
+# 0.24 ns here and 0.40 ns once routed on M1 to M3 and extracted, so the repair also splits
+# loads above GRT_MAX_FANOUT. The limit stays in the flow's own constraints from here on.
+set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
+repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 source $::env(TX_SHIFT_SDC)
 partition_edge_margin

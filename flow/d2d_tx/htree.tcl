@@ -152,7 +152,15 @@ foreach inst [$block getInsts] {
 # The spine's registers reach the die's corners. On the seventh run one branch buffer drove
 # a wire of about 140 um to a leaf at the far corner, whose port registers came out 56 ps
 # after the mean. Repeaters every 40 um and balanced levels brought the registers more than
-# 30 ps after the mean from 18 to 10 at placement.
+# 30 ps after the mean from 18 to 10 at placement. On the ninth run the spine's registers still
+# came out 56 ps after the partitions' (mean 408 ps against 352 ps), with the leaves in the
+# channel and the edge strips 50 to 90 ps late behind branch buffers that the builder had put
+# far from their loads. Trials of the clock tree stage alone on the ninth run's placement
+# (probe of the tree at placement estimates) gave: clusters of 10 within 50 um, 853 clusters
+# and 142 late leaves; 30 within 60 um with repeaters every 40 um, mean 391 ps; the same with
+# repeaters every 80 um, mean 374 ps and leaves within about 35 ps of each other, which is kept
+# (SPINE_* in the top's configuration). Late leaves left over go on arms (clock_arms.tcl).
 set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $names] -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -distance_between_buffers 40 -balance_levels]
+  -buf_list $::env(CTS_BUF_LIST) -distance_between_buffers $::env(SPINE_BUFFER_DISTANCE) -balance_levels \
+  -sink_clustering_size $::env(SPINE_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(SPINE_CLUSTER_DIAMETER)]
 puts "H-tree: [dict size $taps] partition taps and the spine branch, spine tree on [llength $names] nets"
