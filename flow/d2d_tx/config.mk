@@ -81,6 +81,7 @@ export POST_CTS_TCL = $(TX_HOOKS)/cts_post.tcl
 # hold uncertainty at the partitions' edges while the top repairs hold (flow/d2d_tx/edge_margin.tcl)
 export EDGE_HOLD_UNCERTAINTY_PARTITION = 20
 export EDGE_HOLD_UNCERTAINTY_SPINE = 60
+export EDGE_HOLD_SCAN_IN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # the spine's tree (flow/d2d_tx/htree.tcl): clusters of up to 30 registers within 60 um,
 # repeaters every 80 um; leaves more than SPINE_ARM_MARGIN ps after the median go on arms of
@@ -98,6 +99,5 @@ export FASTROUTE_TCL = $(TX_HOOKS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TX_HOOKS)/global_route_pre.tcl
 # slew and shift-mode hold repaired again on global-route wires after the stock repairs
 export POST_GLOBAL_ROUTE_TCL = $(TX_HOOKS)/global_route_post.tcl
-export GRT_SLEW_MARGIN = 30
-export GRT_CAP_MARGIN = 20
-export GRT_MAX_FANOUT = 40
+export GRT_SLEW_MARGIN = 15
+export GRT_CAP_MARGIN = 10

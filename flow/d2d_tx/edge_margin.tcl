@@ -7,11 +7,15 @@
 # outputs reach. With 20 ps on both (the eighth run) flat timing passed hold into the
 # partitions and still read it 7.4 ps short at FF on partition status outputs into the spine's
 # rtt_q registers; the spine's registers so reached carry EDGE_HOLD_UNCERTAINTY_SPINE,
-# the partitions' clock pins EDGE_HOLD_UNCERTAINTY_PARTITION (20 ps). With 30 ps on the spine
-# (ninth run) flat timing read hold 41.4 ps short at FF on partition lane status outputs into
-# the spine's lane_good_q registers, whose clock leaves were among the late ones in the edge
-# strips; the spine's margin is 60 ps from the tenth run on. The constraints written
-# after the tree keep these pin uncertainties, so the repair at global route works to them too.
+# the partitions' clock pins EDGE_HOLD_UNCERTAINTY_PARTITION. With 30 ps on the spine (ninth
+# run) flat timing read hold 41.4 ps short at FF on partition lane status outputs into the
+# spine's lane_good_q registers, whose clock leaves were among the late ones in the edge
+# strips, and with 60 ps (first attempt of the tenth run) those paths passed. The same attempt
+# read hold 8.1 ps short at FF from scan_in[15] into u_link3's first scan register. The
+# partitions' clock pins stay at 20 ps, since 30 ps on both kinds of edge pin cost 17.6 ps of
+# setup at global route in the ninth run's trial, and the scan inputs instead take
+# EDGE_HOLD_SCAN_IN ps off their earliest arrival. The constraints written after the tree keep
+# these margins, so the repair at global route works to them too.
 proc partition_edge_margin {} {
   set block [ord::get_db_block]
   set partition_pins [get_pins u_link*/clk_core]
@@ -51,6 +55,8 @@ proc partition_edge_margin {} {
   }
   set_clock_uncertainty -hold $::env(EDGE_HOLD_UNCERTAINTY_PARTITION) $partition_pins
   set_clock_uncertainty -hold $::env(EDGE_HOLD_UNCERTAINTY_SPINE) $pins
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(EDGE_HOLD_SCAN_IN)}] [get_ports {scan_in[19:0]}]
   puts "partition edges: [llength $partition_pins] partition clock pins with $::env(EDGE_HOLD_UNCERTAINTY_PARTITION) ps\
-    and [llength $pins] spine clock pins with $::env(EDGE_HOLD_UNCERTAINTY_SPINE) ps of hold uncertainty"
+    and [llength $pins] spine clock pins with $::env(EDGE_HOLD_UNCERTAINTY_SPINE) ps of hold uncertainty,\
+    scan inputs $::env(EDGE_HOLD_SCAN_IN) ps early"
 }

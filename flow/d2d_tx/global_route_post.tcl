@@ -6,7 +6,8 @@
 # reached 0.51 ns at SS against the limit of 0.32 ns (47 pins over). Slew is repaired once
 # more here, after the timing repair. With no margin (ninth run), net7276 read under the limit
 # here and 9% over it once routed and extracted (0.348 ns, 24 pins), so the repair keeps the
-# margins GRT_SLEW_MARGIN and GRT_CAP_MARGIN.
+# margins GRT_SLEW_MARGIN and GRT_CAP_MARGIN. A fanout limit of 40 in this repair was tried on
+# the tenth run: it drove the new loads from chains of BUFx2 and left setup at -155 ps.
 #
 # Shift hold. The stock repair at global route works under the functional constraints, which
 # hold scan_en low and so take the hold checks off the scan inputs; shift paths were last
@@ -58,10 +59,6 @@ foreach net [$block getNets] {
 }
 puts "global route repairs: [llength $held] nets over partitions held out of the repair with margins"
 
-# In the first attempt of the tenth run a BUFx10 in the channel drove 125 loads (net8047), read
-# 0.24 ns here and 0.40 ns once routed on M1 to M3 and extracted, so the repair also splits
-# loads above GRT_MAX_FANOUT. The limit stays in the flow's own constraints from here on.
-set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
 repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 foreach net $held {
   $net setDoNotTouch 0
