@@ -19,7 +19,7 @@ LINK_STAMP = python3 flow/common/stamp.py
 LINK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 LINK_CONFIG = flow/d2d_link/config.mk flow/d2d_link/parasitics.tcl flow/link.mk
 
-.PHONY: link-synth link-floorplan link-gpl link-place link-cts link-route link-finish link-abstract
+.PHONY: link-synth link-floorplan link-gpl link-place link-cts link-route link-eco link-finish link-abstract
 .PHONY: link-ci link-check link-views link-picture
 
 link-synth:
@@ -55,9 +55,14 @@ link-route: link-cts
 		--inputs $(LINK_STAMPS)/cts flow/d2d_link/global_route_pre.tcl flow/common/vt_recover.tcl \
 		-- $(LINK_MAKE) link-run-route
 
-link-finish: link-route
+link-eco: link-route
+	$(LINK_STAMP) $(LINK_STAMPS)/eco --outputs $(LINK_RESULTS)/5_route.odb $(LINK_REPORTS)/5_route_eco_drc.rpt \
+		--inputs $(LINK_STAMPS)/route flow/d2d_link/route_eco.tcl flow/common/vt_recover.tcl \
+		-- $(LINK_MAKE) link-run-eco
+
+link-finish: link-eco
 	$(LINK_STAMP) $(LINK_STAMPS)/finish --outputs $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.gds \
-		--inputs $(LINK_STAMPS)/route flow/common/vt_speedup.tcl \
+		--inputs $(LINK_STAMPS)/eco flow/common/vt_speedup.tcl \
 		-- $(LINK_MAKE) link-run-finish
 
 LINK_VIEWS = $(LINK_RESULTS)/d2d_link.lef $(foreach corner,slow typ fast,$(LINK_RESULTS)/d2d_link_$(corner).lib)
@@ -98,6 +103,17 @@ link-run-cts:
 # three flavours of a cell share one footprint; the finish step reads the swapped 5_route.odb
 link-run-route:
 	$(LINK_ORFS) do-route
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
+		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \
+		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
+
+# The full route leaves four markers beside an SRAM pin edge and a VSS stack; they are routed
+# again on the router's database (flow/d2d_link/route_eco.tcl, runs/d2d_link_route_eco.rst),
+# and the SLVT share is brought back as after the route. The repair runs at 3 threads, the
+# count at which its result was measured, since the router's result depends on the count.
+link-run-eco:
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_link/route_eco.tcl RUN_LOG_NAME_STEM=5_route_eco NUM_CORES=3 \
+		ECO_INPUT_ODB=$(LINK_RESULTS)/5_2_route.odb ECO_OUTPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
 		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \
 		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10

@@ -4,9 +4,9 @@ Partition route repair on the routed database
 The partition's full route leaves four markers from its 19th pass on: an M3 spacing of
 ``u_fifo/_1656_`` to the VSS stack at (93.2, 63.7) and three M4 shorts where ``net3603`` meets
 the pin edge of ``u_retry/g_bank[3].u_ram`` at (83.2 to 83.5, 89.7). The rebuild of the sixth
-pass on this machine gave the same four (``5_route_drc.rpt``). This record covers a repair on a
-copy of that build, at 3 threads, by ``flow/d2d_link/route_eco.tcl``, which is not part of the
-flow.
+pass on this machine gave the same four (``5_route_drc.rpt``). This record covers the repair on the
+routed database that became the partition's ``link-eco`` stage (``flow/d2d_link/route_eco.tcl``),
+first tried on a copy of that build at 3 threads.
 
 Why the earlier repair stopped
 ------------------------------
@@ -53,11 +53,39 @@ same SRAM's pin edge. The router took 22 min and the script 25 min 37 s.
    wire length                  196,765 um   196,759 um
    ============================ ============ ============
 
-Outcome
--------
+Second repair
+-------------
 
-The repair moves the short rather than removing it, so LVS would still fail, and it is not
-part of the flow. Sign-off, DRC and LVS were not run on the copy, and the finish was run on the
-trial's database, not on a second run of the script. The next attempt is to take up
-``net3600`` and ``ram_rdata[192]`` as well, with a temporary M3 and M4 obstruction along that
-SRAM's lower pin edge.
+The short at the corner came from the first M3 track beside the SRAM's pin edge: it lies
+16 nm from the SRAM's M3 obstruction, against a spacing of 18 nm, so any wire on it breaks the
+rule. Taking up ``net3600``, ``ram_rdata[192]`` and every signal net with an M3 wire or via
+within 1 um of that corner (56 nets in all) moved the marker onto the track itself (an M3
+spacing of ``ram_rdata[192]`` to the SRAM, 1 marker after 20 passes). With that track
+obstructed for the whole height of the SRAM while the router runs, the obstruction destroyed
+before the database is written, the router reached 0 markers at its 12th pass.
+
+.. table:: Router markers by pass, second repair (obstructed track)
+
+   ======= ===== ===== ==== ==== ==== === === === === === ==== ==== ====
+   pass    0     1     2    3    4    5   6   7   8   9   10   11   12
+   ======= ===== ===== ==== ==== ==== === === === === === ==== ==== ====
+   markers 341   118   81   14   14   7   6   6   5   5   5    3    0
+   ======= ===== ===== ==== ==== ==== === === === === === ==== ==== ====
+
+.. table:: Partition finish after the second repair (the flow's finish steps on the copy)
+
+   ============================ ============ ============
+   item                         before       after
+   ============================ ============ ============
+   router markers               4            0
+   setup at finish, SS          +4.99 ps     +5.77 ps
+   worst hold at FF             +0.67 ps     +0.99 ps
+   slew, cap, fanout misses     0            0
+   SLVT share after the route   21.43%       21.43%
+   wire length                  196,765 um   196,759 um
+   ============================ ============ ============
+
+The router took 26 min at 3 threads. The repair is now a stage of the partition's flow
+(``link-eco``, between the route and the finish), run at 3 threads, the count at which it was
+measured. Sign-off of the partition with the repair is in the tenth top run's record
+(runs/tx_tenth_run.rst).

@@ -82,6 +82,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The repair that took up only the marked nets moved the short to the lower corner of the
+# retry bank's pin edge, where ram_rdata[192] took the M3 track of net3600. Every signal net
+# with an M3 wire or a via within 1 um of that corner is routed again with them.
+set sram [$block findInst {u_retry/g_bank\[3\].u_ram/u_sram}]
+set edge 0
+foreach iterm [$sram getITerms] {
+  if {[$iterm getSigType] eq "SIGNAL"} {
+    set edge [expr {max($edge, [[$iterm getBBox] xMax])}]
+  }
+}
+set reach [$block micronsToDbu 1.0]
+set corner_y [[$sram getBBox] yMin]
+set x0 $edge
+set x1 [expr {$edge + $reach}]
+set y0 [expr {$corner_y - $reach}]
+set y1 [expr {$corner_y + $reach}]
+set m3 [[ord::get_db_tech] findLayer M3]
+foreach name {net3600 {u_retry/ram_rdata\[192\]}} {
+  if {$name ni $names} {
+    lappend names $name
+  }
+}
+
+# The first M3 track beside the pin edge lies closer to the bank than the M3 spacing, yet the
+# router took it for rd_out[0] and left a spacing marker at the corner. A temporary M3 strip over
+# that track along the whole edge keeps pin access off it. It is removed after routing.
+set m3_pitch [$m3 getPitch]
+set strip [list $edge [[$sram getBBox] yMin] [expr {$edge + $m3_pitch}] [[$sram getBBox] yMax]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getName] in $names} continue
+  set guided 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= [lindex $strip 3]} {
+      set guided 1
+      break
+    }
+  }
+  if {!$guided} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {![$shape isVia] && [$shape getTechLayer] ne $m3} continue
+      if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+        set near 1
+        break
+      }
+      lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+      if {[$shape xMax] > $strip_x0 && [$shape xMin] < $strip_x1 && [$shape yMax] > $strip_y0 && [$shape yMin] < $strip_y1} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    puts "route eco: [$net getName] near the pin edge corner of [$sram getName]"
+    lappend names [$net getName]
+  }
+}
+
 # wires to route again
 foreach name $names {
   set net [$block findNet $name]
@@ -95,9 +160,14 @@ foreach name $names {
 }
 puts "route eco: [llength $names] nets to route again"
 
+# pin edge strip
+set guard [odb::dbObstruction_create $block $m3 {*}$strip]
+
 detailed_route -output_drc $eco_report \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+
+odb::dbObstruction_destroy $guard
 
 # result check
 if {![file exists $eco_report]} {

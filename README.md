@@ -18,54 +18,52 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off.** Figures come from the partition's sixth pass
-(runs/d2d_link_sixth_pass.rst) and the top's ninth run on its views (runs/tx_ninth_run.rst),
-built on this machine: the partition with the flow of commit `8e45193` (its finish with the
-first form of the SLVT swap script, as its record says), the top with the flow of commit
-`886620c`; rows that name older runs were not measured again. The partition's sign-off is
-open only on routing and LVS: four router markers, three of them a short where one net meets
-an SRAM pin edge. Its seventh pass (runs/d2d_link_seventh_pass.rst) obstructed M5 at the
-SRAM pin edges, which removed that kind of marker, but left 8 markers at a strap column in
-the FIFO and was stopped; the sixth pass stays. The top's sign-off of the ninth run passes
-setup at every corner, routing, LVS, DRC in its sampled windows and the views' agreement,
-and is open on the port skew (67.6 ps against 44.4 ps, the eighth run had 35.9 ps), hold
--1.8 ps at FF on two fabric input paths, 24 slew misses on one net, the drop on VSS (2.42%,
-in a row whose reason begins with `tool:`, see below) and the partition's open verdict. Flat
-timing over both levels fails hold by up to 41.4 ps at FF and flat skew (158.8 ps). The
-misses stand in `signoff/pending`.
+**Not signed off.** Top figures come from the top's tenth run (runs/tx_tenth_run.rst), built on
+this machine with the flow of commit `054a908` on the views of the partition's sixth pass, which
+was rebuilt here with the same figures as before (runs/d2d_link_sixth_pass.rst); rows that name
+older runs were not measured again. The top's sign-off of the tenth run passes setup at every
+corner (+25.1 ps at SS), routing, LVS, DRC in its sampled windows, the netlist checks and the
+views' agreement, and is open on the port skew (49.2 ps at SS against 44.4 ps, one early
+register), hold -3.3 ps at FF on two fabric input paths, one slew miss (0.372 ns at a port
+buffer that stands 152 um from its port), the drop on VSS (2.42%, in a row whose reason begins
+with `tool:`, see below) and the partition's open verdict. Flat timing over both levels passes
+setup, hold at SS and the flat skew (98.2 ps), and fails hold at FF by up to 9.8 ps on scan
+inputs into the partitions. The partition's four router markers are removed by a route repair
+on its routed database, now the `link-eco` stage of its flow (runs/d2d_link_route_eco.rst),
+whose result has not yet been under a top run. The misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | bench run `workload`, sign-off bench check at both levels |
 | fabric flit to first lane bit | at most 11 cycles | 8 | bench run `latency`, sign-off bench check |
 | credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall | 3,200 | `make test-depth` |
-| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | runs/tx_ninth_run.rst (sign-off) |
+| mutants, top | 26 of 30, 14 of 20 control | pass | runs/tx_tenth_run.rst (sign-off) |
 | mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | runs/d2d_link_sixth_pass.rst (sign-off) |
 | line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sign-off coverage at both levels |
 | partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis | runs/d2d_link_sixth_pass.rst |
-| top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,207 at synthesis (sign-off size check passes) | runs/tx_ninth_run.rst |
+| top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,207 at synthesis (sign-off size check passes) | runs/tx_tenth_run.rst |
 | partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% routed | runs/d2d_link_sixth_pass.rst (`make check-physical-figures`) |
 | partition setup and hold slack | not negative | setup +6.1 ps at SS, hold +0.7 ps at FF, both modes | runs/d2d_link_sixth_pass.rst (sign-off) |
 | partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_sixth_pass.rst (sign-off) |
-| partition routing | no violation | 4 router markers (a spacing at a VSS stack, three at an SRAM pin) | runs/d2d_link_sixth_pass.rst (sign-off) |
+| partition routing | no violation | 4 router markers after the full route; 0 after the route repair (`link-eco`) | runs/d2d_link_sixth_pass.rst (sign-off), runs/d2d_link_route_eco.rst |
 | partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS open on the short at the SRAM pin | runs/d2d_link_sixth_pass.rst (sign-off) |
 | partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
-| top setup and hold slack | not negative | setup +10.8 ps at SS; hold -1.8 ps at FF on two fabric input paths | runs/tx_ninth_run.rst (sign-off) |
-| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_ninth_run.rst (sign-off) |
-| top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_ninth_run.rst (sign-off) |
-| top slews | at most 0.32 ns | 24 pins over at SS (worst 0.348 ns), all loads of `net7276` | runs/tx_ninth_run.rst (sign-off) |
-| top static IR drop | 2% | sign-off 1.81% VDD, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_ninth_run.rst (sign-off, `make check-top-drop`) |
-| port skew at the top's port registers | 44.4 ps | 67.6 ps at SS (fails) | runs/tx_ninth_run.rst (sign-off) |
-| clock pin slew | 60 ps | 20.0 ps at TT | runs/tx_ninth_run.rst (sign-off) |
-| flat timing over both levels | no negative slack | setup +10.8 ps at SS; hold -41.4 ps at FF on partition status outputs into the spine's `lane_good_q` | runs/tx_ninth_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 10.7 ps at SS, 5.6 ps at FF | runs/tx_ninth_run.rst (`make check-flat-timing`) |
-| insertion delay | at most 595 ps | 512.1 ps at SS | runs/tx_ninth_run.rst (`make check-flat-timing`) |
-| flat skew over both levels | at most 100 ps | 158.8 ps at SS, 105.3 ps at FF (fails) | runs/tx_ninth_run.rst (`make check-flat-timing`) |
-| hold buffers | under 10% of cell area | 5.19% over both levels | runs/tx_ninth_run.rst (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 16.01% over both levels | runs/tx_ninth_run.rst (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_ninth_run.rst (`make check-physical-figures`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_ninth_run.rst (`make scan-shift`) |
-| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_ninth_run.rst (`make check-physical-figures`) |
+| top setup and hold slack | not negative | setup +25.1 ps at SS; hold -3.3 ps at FF on two fabric input paths | runs/tx_tenth_run.rst (sign-off) |
+| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_tenth_run.rst (sign-off) |
+| top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_tenth_run.rst (sign-off) |
+| top slews | at most 0.32 ns | 1 pin over at SS (0.372 ns), the input buffer of `fab_flit[444]` | runs/tx_tenth_run.rst (sign-off) |
+| top static IR drop | 2% | sign-off VDD passes, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_tenth_run.rst (sign-off, `make check-top-drop`) |
+| port skew at the top's port registers | 44.4 ps | 49.2 ps at SS (fails), TT and FF pass | runs/tx_tenth_run.rst (sign-off) |
+| clock pin slew | 60 ps | passes at TT | runs/tx_tenth_run.rst (sign-off) |
+| flat timing over both levels | no negative slack | setup +25.1 ps at SS; hold +16.4 ps at SS; hold -9.8 ps at FF from `scan_in[15]` into u_link3 | runs/tx_tenth_run.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | 8.4 ps at SS, 4.4 ps at FF | runs/tx_tenth_run.rst (`make check-flat-timing`) |
+| insertion delay | at most 595 ps | 441.5 ps at SS | runs/tx_tenth_run.rst (`make check-flat-timing`) |
+| flat skew over both levels | at most 100 ps | 98.2 ps at SS, 60.3 ps at FF | runs/tx_tenth_run.rst (`make check-flat-timing`) |
+| hold buffers | under 10% of cell area | 5.59% over both levels | runs/tx_tenth_run.rst (`make check-cell-shares`) |
+| SLVT share of cells | at most 28% | 16.02% over both levels | runs/tx_tenth_run.rst (`make check-cell-shares`) |
+| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_tenth_run.rst (`make check-physical-figures`) |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_tenth_run.rst (`make scan-shift`) |
+| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_tenth_run.rst (`make check-physical-figures`) |
 
 Closed and open
 ---------------
@@ -81,24 +79,19 @@ project's own checks (flat timing and clock figures, cell shares, floorplan figu
 top's drop with the partitions' power map, scan shift simulation through all 21 chains),
 each seen to fail on a planted fault. Closed by the runs of this table: top setup, top
 clock pin slew, partition slews, partition DRC in its sampled windows, tap spread,
-insertion, cell shares and the summed drop.
+insertion, flat skew, flat setup, cell shares and the summed drop.
 
 Open, each in `signoff/pending` with its figure:
 
-- the partition's four router markers and its short at an SRAM pin edge. A repair that moves
-  the cells beside them and routes again on the routed database did not converge; M5
-  obstructed along the SRAM pin edges (the seventh pass, an option of the partition's
-  global-route hook, off by default) removed the pin-edge markers but left 8 at the VSS stack
-  column beside the flit regions, and trials that kept cells off that column lost timing;
-- the top's port skew, 67.6 ps at SS against 44.4 ps: the ninth run's placement, against the
-  partition's views after their SLVT swap, gave a tree with a few slow spine leaves (35.9 ps
-  in the eighth run);
-- the top's hold miss of 1.8 ps at FF on two fabric input paths;
-- flat hold, up to 41.4 ps at FF from partition status outputs into the spine's
-  `lane_good_q` registers: the partition's fast view reads such a path 96 ps later than the
-  partition's cells do, so the top's own timing passes it; and flat skew, 158.8 ps at SS;
-- the top's 24 slew misses on `net7276`, a placement buffer with 59 loads, which the new slew
-  repair on global-route wires saw under the limit;
+- the partition's sign-off with its route repair, whose result is recorded in
+  runs/d2d_link_route_eco.rst as far as it was run; the sixth pass's four router markers and
+  the short at an SRAM pin edge are what the tenth top run was built on;
+- the top's port skew, 49.2 ps at SS against 44.4 ps, one register 49 ps early;
+- the top's hold miss of 3.3 ps at FF on two fabric input paths, whose cells are already RVT;
+- flat hold at FF, up to 9.8 ps on scan inputs into the partitions, where the partition's
+  fast view misses about 20 ps of the hold requirement;
+- the top's slew miss at the input buffer of `fab_flit[444]`, which global placement pulled
+  152 um from its port (145 of 2,649 port buffers stand more than 40 um from their ports);
 - the top's VSS drop: sign-off reads 2.42% where it ties each partition's current to the
   middle of its supply straps; its row begins with `tool:` and `make check-top-drop`, which
   draws each partition's current where its cells and SRAMs lie, stands in (1.53%);
@@ -106,12 +99,15 @@ Open, each in `signoff/pending` with its figure:
 - the spine at 43,207 cells against the plan's 16,000, because the plan left out the flit
   registers of the skid, bank, grant and crossbar stages (about 6,700 flip-flops).
 
-Against the eighth run (runs/tx_eighth_run.rst), the ninth closed the scan hold miss and
-`net8792`'s 47 slew misses, and lost the port skew and flat skew, which the eighth run passed.
+Against the ninth run (runs/tx_ninth_run.rst), the tenth closed flat skew and flat hold into
+the spine, brought the port skew from 67.6 ps to 49.2 ps and the slew misses from 24 to 1,
+and raised setup from +10.8 ps to +25.1 ps; the hold miss at FF moved to other fabric inputs.
 
 A routed-database repair that adds or moves cells is not part of the flow: the router,
-started on the routed database, did not converge (runs/d2d_link_sixth_pass.rst). The
-finish step repairs setup and slews by swapping cells to SLVT, which needs no routing.
+started on the routed database, did not converge (runs/d2d_link_sixth_pass.rst). The finish
+step repairs setup and slews by swapping cells to SLVT and hold by swapping them to slower
+flavours, which needs no routing. The partition's route repair moves no cell: it routes 56
+nets again with one M3 track beside an SRAM pin edge obstructed while the router runs.
 
 Building
 --------
