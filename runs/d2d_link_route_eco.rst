@@ -89,3 +89,33 @@ The router took 26 min at 3 threads. The repair is now a stage of the partition'
 (``link-eco``, between the route and the finish), run at 3 threads, the count at which it was
 measured. Sign-off of the partition with the repair is in the tenth top run's record
 (runs/tx_tenth_run.rst).
+
+Sign-off with the repair
+------------------------
+
+The stage was run in the partition's build after the route (``make link-run-eco``, the
+router at 3 threads reached 0 markers at its 12th pass as on the copy), then the finish and
+the views (``make link-run-finish link-run-abstract``). ``signoff run signoff/d2d_link.toml
+-j 12 --record`` said **SIGNOFF PASS** (27 passed; not applicable: frozen, antenna, rebuilt,
+levels, goals, faults, record).
+
+.. table:: Partition sign-off, sixth pass against the repaired route
+
+   ============ ======================= =========================================
+   check        sixth pass              with the repair
+   ============ ======================= =========================================
+   routing      4 router markers        pass
+   lvs          open, 1 short           pass (traced to the cells' pins)
+   slack        setup +6.1 ps at SS,    pass, setup +5.7 ps at SS, hold +1.0 ps
+                hold +0.7 ps at FF      at FF
+   electrical   pass                    pass
+   drc          pass, 36 windows        pass, 36 of 120 windows sampled
+   ir           0.43%                   pass
+   power        39.4 mW                 39.4 mW
+   ============ ======================= =========================================
+
+These stages were run by their run targets, outside the stamps: ``flow/link.mk``, which every
+partition stage lists as an input, changed with the new stage, and the partition's synthesis
+was run again by its run target (23,450 cells, as before), so the next ``make`` of the
+partition runs every stage again from synthesis. The top's tenth run was built on the
+sixth pass and has not been run on these views.

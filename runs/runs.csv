@@ -37,3 +37,4 @@ tx_trial_edge30,d2d_tx,global route (eighth run's placement; 30 ps on all partit
 tx_ninth_run,d2d_tx,sign-off,10.8,0,-1.8,0,0 router markers; drc clean in 131 sampled windows,7233.9,runs/tx_ninth_run.rst
 d2d_link_route_eco,d2d_link,route repair on a copy of the sixth pass (19 nets routed again; flow extraction),5.8,0,1.6,,1 router marker (M3 short of net3600 to u_retry/ram_rdata[192]),,runs/d2d_link_route_eco.rst
 tx_tenth_run,d2d_tx,sign-off (fourth attempt; spine tree on arms; slower-Vt hold swap),25.1,0,-3.3,0,0 router markers; drc clean in 131 sampled windows,7077.0,runs/tx_tenth_run.rst
+d2d_link_route_repair,d2d_link,sign-off (sixth pass with the link-eco route repair),5.7,0,1.0,0,0 router markers; drc clean in 36 sampled windows,3935.5,runs/d2d_link_route_eco.rst

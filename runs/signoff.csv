@@ -6,13 +6,13 @@ d2d_link,core_area_um2,10311
 d2d_link,die_area_um2,10756.5
 d2d_link,excepted_endpoints,0
 d2d_link,exceptions,2
-d2d_link,hold_slack_ns,0.000672
+d2d_link,hold_slack_ns,0.000992
 d2d_link,period_ns,0.889
 d2d_link,power_mw,39.3781
-d2d_link,setup_slack_ns,0.006112
+d2d_link,setup_slack_ns,0.005661
 d2d_link,synth_cells,23445
 d2d_link,timed_endpoints,18980
-d2d_link,wire_length_um,196765
+d2d_link,wire_length_um,196760
 d2d_tx,bench_fabric_to_lane_cycles,8
 d2d_tx,bench_tx_flits_per_kcycle,4000
 d2d_tx,cell_area_um2,7076.96

@@ -29,8 +29,9 @@ buffer that stands 152 um from its port), the drop on VSS (2.42%, in a row whose
 with `tool:`, see below) and the partition's open verdict. Flat timing over both levels passes
 setup, hold at SS and the flat skew (98.2 ps), and fails hold at FF by up to 9.8 ps on scan
 inputs into the partitions. The partition's four router markers are removed by a route repair
-on its routed database, now the `link-eco` stage of its flow (runs/d2d_link_route_eco.rst),
-whose result has not yet been under a top run. The misses stand in `signoff/pending`.
+on its routed database, now the `link-eco` stage of its flow, and the partition's sign-off with
+it says SIGNOFF PASS (runs/d2d_link_route_eco.rst, flow of commit `2dc99d2`); the top has not
+yet been run on those views. The misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,10 +44,10 @@ whose result has not yet been under a top run. The misses stand in `signoff/pend
 | partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis | runs/d2d_link_sixth_pass.rst |
 | top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,207 at synthesis (sign-off size check passes) | runs/tx_tenth_run.rst |
 | partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% routed | runs/d2d_link_sixth_pass.rst (`make check-physical-figures`) |
-| partition setup and hold slack | not negative | setup +6.1 ps at SS, hold +0.7 ps at FF, both modes | runs/d2d_link_sixth_pass.rst (sign-off) |
-| partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_sixth_pass.rst (sign-off) |
-| partition routing | no violation | 4 router markers after the full route; 0 after the route repair (`link-eco`) | runs/d2d_link_sixth_pass.rst (sign-off), runs/d2d_link_route_eco.rst |
-| partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS open on the short at the SRAM pin | runs/d2d_link_sixth_pass.rst (sign-off) |
+| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | runs/d2d_link_route_eco.rst (sign-off) |
+| partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_route_eco.rst (sign-off) |
+| partition routing | no violation | 0 router markers after the route repair (`link-eco`) | runs/d2d_link_route_eco.rst (sign-off) |
+| partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS passes | runs/d2d_link_route_eco.rst (sign-off) |
 | partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
 | top setup and hold slack | not negative | setup +25.1 ps at SS; hold -3.3 ps at FF on two fabric input paths | runs/tx_tenth_run.rst (sign-off) |
 | top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_tenth_run.rst (sign-off) |
@@ -77,15 +78,14 @@ testbench, whose runs pass in sign-off's bench check at both levels; the mutants
 coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`); the
 project's own checks (flat timing and clock figures, cell shares, floorplan figures, the
 top's drop with the partitions' power map, scan shift simulation through all 21 chains),
-each seen to fail on a planted fault. Closed by the runs of this table: top setup, top
+each seen to fail on a planted fault. Closed by the runs of this table: the partition's sign-off (SIGNOFF PASS), top setup, top
 clock pin slew, partition slews, partition DRC in its sampled windows, tap spread,
 insertion, flat skew, flat setup, cell shares and the summed drop.
 
 Open, each in `signoff/pending` with its figure:
 
-- the partition's sign-off with its route repair, whose result is recorded in
-  runs/d2d_link_route_eco.rst as far as it was run; the sixth pass's four router markers and
-  the short at an SRAM pin edge are what the tenth top run was built on;
+- the top on the partition's signed-off views: the tenth top run was built on the sixth
+  pass, with its four router markers and the short at an SRAM pin edge;
 - the top's port skew, 49.2 ps at SS against 44.4 ps, one register 49 ps early;
 - the top's hold miss of 3.3 ps at FF on two fabric input paths, whose cells are already RVT;
 - flat hold at FF, up to 9.8 ps on scan inputs into the partitions, where the partition's
