@@ -81,7 +81,8 @@ export POST_CTS_TCL = $(TX_HOOKS)/cts_post.tcl
 # hold uncertainty at the partitions' edges while the top repairs hold (flow/d2d_tx/edge_margin.tcl)
 export EDGE_HOLD_UNCERTAINTY_PARTITION = 20
 export EDGE_HOLD_UNCERTAINTY_SPINE = 60
-export EDGE_HOLD_SCAN_IN = 10
+export EDGE_HOLD_SCAN_IN = 25
+export EDGE_HOLD_FABRIC = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 # the spine's tree (flow/d2d_tx/htree.tcl): clusters of up to 30 registers within 60 um,
 # repeaters every 80 um; leaves more than SPINE_ARM_MARGIN ps after the median go on arms of
@@ -90,6 +91,9 @@ export SPINE_BUFFER_DISTANCE = 80
 export SPINE_CLUSTER_SIZE = 30
 export SPINE_CLUSTER_DIAMETER = 60
 export SPINE_ARM_MARGIN = 10
+# registers more than SPINE_EARLY_MARGIN ps before the spine's mean get a delay buffer
+# (flow/d2d_tx/clock_balance.tcl)
+export SPINE_EARLY_MARGIN = 25
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # routing

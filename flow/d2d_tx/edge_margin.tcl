@@ -14,8 +14,14 @@
 # read hold 8.1 ps short at FF from scan_in[15] into u_link3's first scan register. The
 # partitions' clock pins stay at 20 ps, since 30 ps on both kinds of edge pin cost 17.6 ps of
 # setup at global route in the ninth run's trial, and the scan inputs instead take
-# EDGE_HOLD_SCAN_IN ps off their earliest arrival. The constraints written after the tree keep
-# these margins, so the repair at global route works to them too.
+# EDGE_HOLD_SCAN_IN ps off their earliest arrival. With 10 ps (tenth run) flat timing still
+# read hold 9.8 ps short at FF from scan_in[15] into u_link3's first scan register, so they
+# take 25 ps. The same run's sign-off read hold 3.3 ps short at FF from fab_flit[190] into
+# skid_flit[190], whose clock came 44 ps after the mean that the input delay is counted from;
+# the flow's own extraction read that path 6.9 ps short after placement-based repair had
+# passed it. The fabric inputs take EDGE_HOLD_FABRIC ps off their earliest arrival. The
+# constraints written after the tree keep these margins, so the repair at global route works
+# to them too.
 proc partition_edge_margin {} {
   set block [ord::get_db_block]
   set partition_pins [get_pins u_link*/clk_core]
@@ -56,7 +62,8 @@ proc partition_edge_margin {} {
   set_clock_uncertainty -hold $::env(EDGE_HOLD_UNCERTAINTY_PARTITION) $partition_pins
   set_clock_uncertainty -hold $::env(EDGE_HOLD_UNCERTAINTY_SPINE) $pins
   set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(EDGE_HOLD_SCAN_IN)}] [get_ports {scan_in[19:0]}]
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(EDGE_HOLD_FABRIC)}] [get_ports {fab_valid* fab_flit*}]
   puts "partition edges: [llength $partition_pins] partition clock pins with $::env(EDGE_HOLD_UNCERTAINTY_PARTITION) ps\
     and [llength $pins] spine clock pins with $::env(EDGE_HOLD_UNCERTAINTY_SPINE) ps of hold uncertainty,\
-    scan inputs $::env(EDGE_HOLD_SCAN_IN) ps early"
+    scan inputs $::env(EDGE_HOLD_SCAN_IN) ps and fabric inputs $::env(EDGE_HOLD_FABRIC) ps early"
 }
