@@ -73,7 +73,7 @@ tx-gpl: tx-floorplan
 
 tx-place: tx-gpl
 	$(TX_STAMP) $(TX_STAMPS)/place --outputs $(TX_RESULTS)/3_place.odb \
-		--inputs $(TX_STAMPS)/gpl flow/d2d_tx/resize_pre.tcl flow/d2d_tx/port_buffers.tcl flow/d2d_tx/resize_post.tcl \
+		--inputs $(TX_STAMPS)/gpl flow/d2d_tx/resize_pre.tcl flow/d2d_tx/resize_post.tcl \
 		-- $(TX_MAKE) tx-run-place
 
 tx-cts: tx-place

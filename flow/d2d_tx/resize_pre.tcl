@@ -1,5 +1,3 @@
-source $::env(TX_HOOKS)/port_buffers.tcl
-
 # scan_en buffer tree
 # scan_en is held by case analysis, so neither port buffering nor the design
 # repair touches its net, which reaches every scan flip-flop. The case is lifted
