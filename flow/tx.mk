@@ -67,7 +67,7 @@ tx-floorplan: tx-synth
 
 tx-gpl: tx-floorplan
 	$(TX_STAMP) $(TX_STAMPS)/gpl --outputs $(TX_RESULTS)/3_3_place_gp.odb \
-		--inputs $(TX_STAMPS)/floorplan $(TX_FUNC_SDC) flow/d2d_tx/global_place_post.tcl \
+		--inputs $(TX_STAMPS)/floorplan $(TX_FUNC_SDC) flow/d2d_tx/channel_blockage.tcl flow/d2d_tx/global_place_post.tcl \
 		flow/common/scan_stitch.tcl flow/common/check_global_place.tcl \
 		-- $(TX_MAKE) tx-run-gpl
 

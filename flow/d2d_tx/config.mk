@@ -52,7 +52,10 @@ export TAPCELL_TCL = $(TX_HOOKS)/tapcell.tcl
 export PDN_TCL = $(TX_HOOKS)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# The spine holds the top's cells at this density, with the channels between stacked
+# partitions kept free by soft blockages (flow/d2d_tx/channel_blockage.tcl).
+export PLACE_DENSITY = 0.68
+export PRE_GLOBAL_PLACE_TCL = $(TX_HOOKS)/channel_blockage.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TX_HOOKS)/global_place_post.tcl
