@@ -18,20 +18,15 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off.** Top figures come from the top's tenth run (runs/tx_tenth_run.rst), built on
-this machine with the flow of commit `054a908` on the views of the partition's sixth pass, which
-was rebuilt here with the same figures as before (runs/d2d_link_sixth_pass.rst); rows that name
-older runs were not measured again. The top's sign-off of the tenth run passes setup at every
-corner (+25.1 ps at SS), routing, LVS, DRC in its sampled windows, the netlist checks and the
-views' agreement, and is open on the port skew (49.2 ps at SS against 44.4 ps, one early
-register), hold -3.3 ps at FF on two fabric input paths, one slew miss (0.372 ns at a port
-buffer that stands 152 um from its port), the drop on VSS (2.42%, in a row whose reason begins
-with `tool:`, see below) and the partition's open verdict. Flat timing over both levels passes
-setup, hold at SS and the flat skew (98.2 ps), and fails hold at FF by up to 9.8 ps on scan
-inputs into the partitions. The partition's four router markers are removed by a route repair
-on its routed database, now the `link-eco` stage of its flow, and the partition's sign-off with
-it says SIGNOFF PASS (runs/d2d_link_route_eco.rst, flow of commit `2dc99d2`); the top has not
-yet been run on those views. The misses stand in `signoff/pending`.
+**Not signed off.** The latest top figures come from the top's eleventh run (runs/tx_eleventh_run.rst,
+flow of commit `2c539c4`), built on the partition's signed-off views (SIGNOFF PASS, rebuilt
+through the stamped stages with identical databases). Its sign-off passes slack (setup +15.4 ps
+at SS, hold +4.2 ps at FF), clocks (port skew), levels, routing, LVS and the netlist checks, and
+is open on 5 FF slews of one net (up to 0.3225 ns against 0.32) and the VSS drop (2.42%, a row
+whose reason begins with `tool:`). Flat timing passes setup, hold at SS, tap spread, insertion
+and flat skew (69.7 ps), and fails hold at FF by up to 22.5 ps on scan inputs into the
+partitions. Rows of the table below that name the tenth run were not measured again on the
+eleventh. The misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
