@@ -14,11 +14,12 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 
 # drivers and loads
-set data_inputs [delete_from_list [all_inputs] [get_ports clk_core]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-# abstract views are written without the clock driver, since write_timing_model adds its delay to every arc
+# abstract views are written without any driver on the inputs, since write_timing_model adds
+# the driving cell's delay to the arcs: on the clock it shifts every arc, and on a data input
+# it delays the data, so that the view's hold check at that pin reads better than the top's
+# real drivers give
 if {![info exists ::abstract_view]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_core]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [get_ports {credit sts_* scan_out[*]}]
 set_load 2 [get_ports {phy_lane[*] phy_lane_active[*]}]

@@ -38,3 +38,6 @@ tx_ninth_run,d2d_tx,sign-off,10.8,0,-1.8,0,0 router markers; drc clean in 131 sa
 d2d_link_route_eco,d2d_link,route repair on a copy of the sixth pass (19 nets routed again; flow extraction),5.8,0,1.6,,1 router marker (M3 short of net3600 to u_retry/ram_rdata[192]),,runs/d2d_link_route_eco.rst
 tx_tenth_run,d2d_tx,sign-off (fourth attempt; spine tree on arms; slower-Vt hold swap),25.1,0,-3.3,0,0 router markers; drc clean in 131 sampled windows,7077.0,runs/tx_tenth_run.rst
 d2d_link_route_repair,d2d_link,sign-off (sixth pass with the link-eco route repair),5.7,0,1.0,0,0 router markers; drc clean in 36 sampled windows,3935.5,runs/d2d_link_route_eco.rst
+tx_eleventh_first,d2d_tx,global route (every port buffer at its port; stopped),-297,,-160,0,,,runs/tx_eleventh_run.rst
+tx_eleventh_second,d2d_tx,global route (port buffers drawn back to 25 um; stopped),-285.6,,-119,0,,,runs/tx_eleventh_run.rst
+tx_eleventh_run,d2d_tx,sign-off (fourth attempt; soft blockages over the channels; density 0.68),15.4,0,4.2,0,0 router markers,7089.2,runs/tx_eleventh_run.rst

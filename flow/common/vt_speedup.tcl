@@ -5,7 +5,8 @@
 # change to placement or routing. Run once with VT_CORNER=slow, which swaps the cells of the
 # worst paths and the drivers of slew misses and writes the swap list, and then with
 # VT_CORNER=fast, which takes back every swap on a path that misses hold at the fast corner
-# and writes the database. Each corner is read in a session of its own, on the routed parasitics.
+# and writes the database (with VT_FAST_SLEW=1 it also swaps the drivers of the fast corner's
+# slew misses). Each corner is read in a session of its own, on the routed parasitics.
 set corner $::env(VT_CORNER)
 set output $::env(VT_OUTPUT_ODB)
 set swap_list [file rootname $output].speedup
@@ -157,6 +158,53 @@ for {set round 0} {$round < 10} {incr round} {
   }
   report "FF round $round, $taken swaps taken back"
   if {$taken == 0} break
+}
+# With VT_FAST_SLEW=1, drivers of pins over the fast corner's own slew limit (lower than the
+# slow corner's) take the SLVT master too; a swap that leaves hold below the margin and worse
+# than before it is taken back.
+proc slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL" || [$pin is_top_level_port]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+if {[info exists ::env(VT_FAST_SLEW)] && $::env(VT_FAST_SLEW)} {
+  for {set round 0} {$round < 3} {incr round} {
+    set before [sta::max_slew_violation_count]
+    if {$before == 0} break
+    set swapped 0
+    foreach name [slew_drivers] {
+      set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      set master [$inst getMaster]
+      lassign [flavour [$master getName]] base tag
+      if {$tag eq "" || $tag eq "SL"} continue
+      set faster [[ord::get_db] findMaster ${base}SL]
+      if {$faster eq "NULL" || [get_lib_cells -quiet */${base}SL] eq ""} continue
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      $inst swapMaster $faster
+      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+        $inst swapMaster $master
+        puts "FF slew: $name kept [$master getName], hold WNS would fall to [format %.2f $hold_after] ps"
+        continue
+      }
+      dict set swaps [$inst getName] [list [$master getName] ${base}SL]
+      puts "FF slew: $name [$master getName] -> ${base}SL"
+      incr swapped
+    }
+    report "FF slew round $round, $swapped drivers swapped"
+    if {$swapped == 0 || [sta::max_slew_violation_count] >= $before} break
+  }
 }
 set file [open $swap_list w]
 dict for {name masters} $swaps {
