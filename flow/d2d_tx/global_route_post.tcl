@@ -73,9 +73,13 @@ source $::env(TX_SDC)
 partition_edge_margin
 set_propagated_clock [all_clocks]
 
-global_route -start_incremental
+# The repairs' cells are legalised and every net is then routed globally afresh. In the first
+# attempt of the twelfth run the legaliser moved cells up to 39.6 um here, and the incremental
+# global route that followed left detours on nets at the spine's port edge: on its wires setup
+# read -369 ps, and routed and extracted -300 ps with 50 pins over the slew limit. A fresh
+# global route of the same placement read -18.9 ps and 4 pins over the limit.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_shift.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_shift.rpt
 estimate_parasitics -global_routing
 report_slew_misses "after"
 report_worst_slack -max
