@@ -41,3 +41,5 @@ d2d_link_route_repair,d2d_link,sign-off (sixth pass with the link-eco route repa
 tx_eleventh_first,d2d_tx,global route (every port buffer at its port; stopped),-297,,-160,0,,,runs/tx_eleventh_run.rst
 tx_eleventh_second,d2d_tx,global route (port buffers drawn back to 25 um; stopped),-285.6,,-119,0,,,runs/tx_eleventh_run.rst
 tx_eleventh_run,d2d_tx,sign-off (fourth attempt; soft blockages over the channels; density 0.68),15.4,0,4.2,0,0 router markers,7089.2,runs/tx_eleventh_run.rst
+tx_twelfth_first,d2d_tx,finish (incremental global route after the hook's repairs; stopped before sign-off),-124.4,-380.8,8.1,0,,,runs/tx_twelfth_run.rst
+tx_twelfth_run,d2d_tx,sign-off (second attempt; fresh global route after the hook's repairs),5.1,0,6.5,0,1 router marker,7095,runs/tx_twelfth_run.rst

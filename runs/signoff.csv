@@ -15,16 +15,16 @@ d2d_link,timed_endpoints,18980
 d2d_link,wire_length_um,196760
 d2d_tx,bench_fabric_to_lane_cycles,8
 d2d_tx,bench_tx_flits_per_kcycle,4000
-d2d_tx,cell_area_um2,7089.2
+d2d_tx,cell_area_um2,7094.99
 d2d_tx,core_area_um2,59499.5
 d2d_tx,die_area_um2,60802.1
 d2d_tx,excepted_endpoints,228
 d2d_tx,exceptions,10
-d2d_tx,hold_slack_ns,0.004234
+d2d_tx,hold_slack_ns,0.006499
 d2d_tx,max_delays_ns,0.889
 d2d_tx,period_ns,0.889
-d2d_tx,power_mw,188.576
-d2d_tx,setup_slack_ns,0.015388
+d2d_tx,power_mw,188.711
+d2d_tx,setup_slack_ns,0.005094
 d2d_tx,synth_cells,43207
 d2d_tx,timed_endpoints,41292
-d2d_tx,wire_length_um,425121
+d2d_tx,wire_length_um,434445

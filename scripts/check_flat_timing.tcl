@@ -63,18 +63,30 @@ proc body {} {
         foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
         read_lef $platform/lef/fakeram7_128x64.lef
 
-        # both levels, linked with the partition copies kept as instances
+        # both levels, linked flat: a net that crosses a partition's edge is one net
         read_verilog $link_verilog
         read_verilog $top_verilog
-        link_design -hier d2d_tx
-        set copies [lsort [lmap cell [get_cells -filter "ref_name =~ d2d_link*" *] {get_full_name $cell}]]
+        link_design d2d_tx
+        set stream [open $top_verilog]
+        set copies [regexp -all -inline -line {^\s*d2d_link\s+(\S+)\s*\(} [read $stream]]
+        close $stream
+        set copies [lsort [lmap {match name} $copies {set name}]]
         puts "partition copies: $copies"
         if {[llength $copies] != 4} { error "expected four d2d_link copies, found [llength $copies]" }
 
+        # One SPEF over both levels, each partition port's net joined to the top net on its pin
+        # (scripts/flat_spef.py). Read as two SPEFs, such a net keeps only the top's wires.
+        set flat_spef $work/flat.spef
+        set script [file dirname [info script]]/flat_spef.py
+        if {![file exists $flat_spef] || [file mtime $flat_spef] < [file mtime $top_spef] ||
+            [file mtime $flat_spef] < [file mtime $link_spef] || [file mtime $flat_spef] < [file mtime $script]} {
+            puts [exec python3 $script --top $top_spef --link $link_spef --copy {*}$copies --out $flat_spef.part]
+            file rename -force $flat_spef.part $flat_spef
+        }
+
         proc read_parasitics {} {
             uplevel #0 {
-                read_spef $top_spef
-                foreach copy $copies { read_spef -path $copy $link_spef }
+                read_spef $flat_spef
             }
         }
         read_parasitics
@@ -141,7 +153,34 @@ proc body {} {
         foreach clock [all_clocks] { set_propagated_clock $clock }
         sta::set_analysis_type_cmd on_chip_variation
         read_parasitics
-        report_parasitic_annotation -report_unannotated
+
+        # Every driver with loads must be annotated in full. Left out: drivers with no load,
+        # the tree's dummy loads and unused input ports, which have no wire.
+        with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+            ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+            error "parasitic annotation report not understood"
+        }
+        set section [lindex [split [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*)Found \d+ partially} $annotation] 1] "\n"]]
+        set loaded {}
+        foreach line $section {
+            if {![regexp {^ (\S+)$} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {$pin ne ""} {
+                set net [get_nets -quiet -of_objects $pin]
+            } elseif {[get_ports -quiet $name] ne ""} {
+                set net [get_nets -quiet $name]
+            } else {
+                error "unannotated driver $name not found"
+            }
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                lappend loaded $name
+            }
+        }
+        puts "parasitics: $unannotated drivers unannotated, [llength $loaded] of them with loads; $partial partially unannotated"
+        if {[llength $loaded] || $partial} {
+            error "parasitics missing: [llength $loaded] drivers with loads unannotated ([lrange $loaded 0 4]), $partial partially unannotated"
+        }
 
         # slack
         set sides [dict get {slow {max min} fast {min}} $corner]

@@ -92,6 +92,27 @@ grep -E '^(FIGURE|CHECK|reference pin)' "$out/flat_timing.log"
 expect flat_timing/func/slow "$out/flat_timing.log" "setup WNS" "register-to-register setup WNS"
 expect clock_figures/slow "$out/flat_timing.log" "insertion"
 
+# flat timing with the net of one partition port left out of the partition's SPEF: the net that
+# crosses that edge is then annotated only in part, and the check stops
+python3 - "$CHECKS_LINK_SPEF" "$out/link_missing.spef" <<'PLANT'
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+out = open(sys.argv[2], "w")
+index = 0
+while index < len(lines):
+    if lines[index].startswith("*D_NET") and lines[index + 2].startswith("*P scan_in[3] "):
+        while not lines[index].startswith("*END"):
+            index += 1
+        index += 1
+        continue
+    out.write(lines[index] + "\n")
+    index += 1
+PLANT
+FLAT_MODE=func FLAT_CORNER=fast FLAT_WORK="$out/flat_missing" FLAT_TOP_V="$CHECKS_TOP_V" FLAT_LINK_V="$CHECKS_LINK_V" \
+    FLAT_TOP_SPEF="$CHECKS_TOP_SPEF" FLAT_LINK_SPEF="$out/link_missing.spef" \
+    openroad -no_splash -threads "$threads" -exit scripts/check_flat_timing.tcl > "$out/flat_missing.log" 2>&1
+expect flat_timing/func/fast "$out/flat_missing.log" "cannot run" "parasitics missing"
+
 # port budgets from a register of the top, as in the top's own sign-off
 line=$(grep -m1 "^reference pin of clk_core: " "$out/flat_timing.log")
 if [ -z "$line" ] || [[ $line == "reference pin of clk_core: u_link"* ]]; then

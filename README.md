@@ -18,48 +18,49 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off.** The latest top figures come from the top's eleventh run (runs/tx_eleventh_run.rst,
-flow of commit `2c539c4`), built on the partition's signed-off views (SIGNOFF PASS, rebuilt
-through the stamped stages with identical databases). Its sign-off passes slack (setup +15.4 ps
-at SS, hold +4.2 ps at FF), clocks (port skew), levels, routing, LVS and the netlist checks, and
-is open on 5 FF slews of one net (up to 0.3225 ns against 0.32) and the VSS drop (2.42%, a row
-whose reason begins with `tool:`). Flat timing passes setup, hold at SS, tap spread, insertion
-and flat skew (69.7 ps), and fails hold at FF by up to 22.5 ps on scan inputs into the
-partitions. Rows of the table below that name the tenth run were not measured again on the
-eleventh. The misses stand in `signoff/pending`.
+**Not signed off.** The latest figures come from the top's twelfth run (runs/tx_twelfth_run.rst,
+second attempt, flow of commit `c3011f7` with the finish step run by hand after the route stage),
+on the partition rebuilt from the RTL with views written without driving cells (SIGNOFF PASS).
+The top's sign-off passes slack (setup +5.1 ps at SS, hold +6.5 ps at FF), clocks, levels, LVS,
+DRC in its sampled windows and the netlist checks; it fails on one router marker and is open on
+slews at the spine's port edge (40 pins at SS, 36 at FF, up to 0.4027 ns against 0.32) and on the
+VSS drop (2.42%, a row whose reason begins with `tool:`). Flat timing, now read with both levels'
+parasitics joined at the partitions' edges, passes setup and hold in both modes at SS and FF; its
+clock figures fail on the tap arrival spread at SS (20.0 ps against 15). Rows below that name
+an earlier run were not measured again on the twelfth. The misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | bench run `workload`, sign-off bench check at both levels |
 | fabric flit to first lane bit | at most 11 cycles | 8 | bench run `latency`, sign-off bench check |
 | credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall | 3,200 | `make test-depth` |
-| mutants, top | 26 of 30, 14 of 20 control | pass | runs/tx_tenth_run.rst (sign-off) |
+| mutants, top | 26 of 30, 14 of 20 control | pass | runs/tx_twelfth_run.rst (sign-off) |
 | mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | runs/d2d_link_sixth_pass.rst (sign-off) |
 | line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sign-off coverage at both levels |
 | partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis | runs/d2d_link_sixth_pass.rst |
 | top's own cells (spine, port buffers) | plan 16,000, ceiling 32,000 (1.5 times at synthesis) | 43,207 at synthesis (sign-off size check passes) | runs/tx_tenth_run.rst |
 | partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% routed | runs/d2d_link_sixth_pass.rst (`make check-physical-figures`) |
-| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | runs/d2d_link_route_eco.rst (sign-off) |
+| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | runs/tx_twelfth_run.rst (partition rebuilt; sign-off SIGNOFF PASS) |
 | partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_route_eco.rst (sign-off) |
 | partition routing | no violation | 0 router markers after the route repair (`link-eco`) | runs/d2d_link_route_eco.rst (sign-off) |
 | partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS passes | runs/d2d_link_route_eco.rst (sign-off) |
 | partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
-| top setup and hold slack | not negative | setup +25.1 ps at SS; hold -3.3 ps at FF on two fabric input paths | runs/tx_tenth_run.rst (sign-off) |
-| top routing | no violation | 0 router markers, 0 opens or shorts | runs/tx_tenth_run.rst (sign-off) |
-| top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_tenth_run.rst (sign-off) |
-| top slews | at most 0.32 ns | 1 pin over at SS (0.372 ns), the input buffer of `fab_flit[444]` | runs/tx_tenth_run.rst (sign-off) |
-| top static IR drop | 2% | sign-off VDD passes, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_tenth_run.rst (sign-off, `make check-top-drop`) |
-| port skew at the top's port registers | 44.4 ps | 49.2 ps at SS (fails), TT and FF pass | runs/tx_tenth_run.rst (sign-off) |
-| clock pin slew | 60 ps | passes at TT | runs/tx_tenth_run.rst (sign-off) |
-| flat timing over both levels | no negative slack | setup +25.1 ps at SS; hold +16.4 ps at SS; hold -9.8 ps at FF from `scan_in[15]` into u_link3 | runs/tx_tenth_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 8.4 ps at SS, 4.4 ps at FF | runs/tx_tenth_run.rst (`make check-flat-timing`) |
-| insertion delay | at most 595 ps | 441.5 ps at SS | runs/tx_tenth_run.rst (`make check-flat-timing`) |
-| flat skew over both levels | at most 100 ps | 98.2 ps at SS, 60.3 ps at FF | runs/tx_tenth_run.rst (`make check-flat-timing`) |
-| hold buffers | under 10% of cell area | 5.59% over both levels | runs/tx_tenth_run.rst (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 16.02% over both levels | runs/tx_tenth_run.rst (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_tenth_run.rst (`make check-physical-figures`) |
+| top setup and hold slack | not negative | setup +5.1 ps at SS, hold +6.5 ps at FF, both modes | runs/tx_twelfth_run.rst (sign-off) |
+| top routing | no violation | 1 router marker (M2 spacing of net7505 to an obstruction) | runs/tx_twelfth_run.rst (sign-off) |
+| top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_twelfth_run.rst (sign-off) |
+| top slews | at most 0.32 ns | 40 pins over at SS (0.3851 ns), 34 at TT, 36 at FF (0.4027 ns), at the spine's port edge | runs/tx_twelfth_run.rst (sign-off) |
+| top static IR drop | 2% | sign-off VDD passes, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_twelfth_run.rst (sign-off, `make check-top-drop`) |
+| port skew at the top's port registers | 44.4 ps | passes at every corner | runs/tx_twelfth_run.rst (sign-off clocks) |
+| clock pin slew | 60 ps | passes | runs/tx_twelfth_run.rst (sign-off clocks) |
+| flat timing over both levels | no negative slack | setup +5.1 ps at SS; hold +19.3 ps at SS and +1.6 ps at FF, both modes, boundary nets read whole | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | 20.0 ps at SS (fails), 14.2 ps at FF, counting the wire inside each partition to its first clock buffer | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
+| insertion delay | at most 595 ps | 423.2 ps at SS | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
+| flat skew over both levels | at most 100 ps | 62.5 ps at SS, 55.1 ps at FF | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
+| hold buffers | under 10% of cell area | 5.91% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
+| SLVT share of cells | at most 28% | 15.97% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
+| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_twelfth_run.rst (`make check-physical-figures`) |
 | scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_tenth_run.rst (`make scan-shift`) |
-| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_tenth_run.rst (`make check-physical-figures`) |
+| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_twelfth_run.rst (`make check-physical-figures`) |
 
 Closed and open
 ---------------
@@ -73,36 +74,38 @@ testbench, whose runs pass in sign-off's bench check at both levels; the mutants
 coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`); the
 project's own checks (flat timing and clock figures, cell shares, floorplan figures, the
 top's drop with the partitions' power map, scan shift simulation through all 21 chains),
-each seen to fail on a planted fault. Closed by the runs of this table: the partition's sign-off (SIGNOFF PASS), top setup, top
-clock pin slew, partition slews, partition DRC in its sampled windows, tap spread,
-insertion, flat skew, flat setup, cell shares and the summed drop.
+each seen to fail on a planted fault. The flat timing check's new rule on boundary-net
+parasitics has its planted fault in `make checks-selftest` (a partition SPEF without one port's
+net); run alone on the twelfth run it stopped the check with 4 partly unannotated drivers, and
+the whole self-test was not run again. Closed by the runs of this table: the partition's
+sign-off (SIGNOFF PASS), the top on the partition's signed-off views, top setup and hold,
+the port skew, clock pin slew, the level verdict, partition slews, DRC in the sampled windows,
+insertion, flat skew, flat setup and hold, cell shares and the summed drop.
 
 Open, each in `signoff/pending` with its figure:
 
-- the top on the partition's signed-off views: the tenth top run was built on the sixth
-  pass, with its four router markers and the short at an SRAM pin edge;
-- the top's port skew, 49.2 ps at SS against 44.4 ps, one register 49 ps early;
-- the top's hold miss of 3.3 ps at FF on two fabric input paths, whose cells are already RVT;
-- flat hold at FF, up to 9.8 ps on scan inputs into the partitions, where the partition's
-  fast view misses about 20 ps of the hold requirement;
-- the top's slew miss at the input buffer of `fab_flit[444]`, which global placement pulled
-  152 um from its port (145 of 2,649 port buffers stand more than 40 um from their ports);
+- the top's slews at the spine's port edge: 40 pins at SS and 36 at FF, on nets that the
+  router detoured where the fabric ports' input buffers, hold buffers and ingress logic meet;
+- one router marker on the top (M2 spacing of net7505 to an obstruction);
 - the top's VSS drop: sign-off reads 2.42% where it ties each partition's current to the
   middle of its supply straps; its row begins with `tool:` and `make check-top-drop`, which
   draws each partition's current where its cells and SRAMs lie, stands in (1.53%);
-- the top's level verdict, which follows the partition's;
+- the tap arrival spread, 20.0 ps at SS against 15 ps, now that the wire inside each partition
+  to its first clock buffer is counted;
 - the spine at 43,207 cells against the plan's 16,000, because the plan left out the flit
   registers of the skid, bank, grant and crossbar stages (about 6,700 flip-flops).
 
-Against the ninth run (runs/tx_ninth_run.rst), the tenth closed flat skew and flat hold into
-the spine, brought the port skew from 67.6 ps to 49.2 ps and the slew misses from 24 to 1,
-and raised setup from +10.8 ps to +25.1 ps; the hold miss at FF moved to other fabric inputs.
+Flat timing before the twelfth run read each partition copy's SPEF beside the top's, so a net
+crossing a partition's edge kept the top's wires only; its hold misses from the scan inputs
+into the partitions on the tenth and eleventh runs were read that way. It now reads one SPEF
+over both levels (`scripts/flat_spef.py`) and stops if any driver with loads is unannotated.
 
-A routed-database repair that adds or moves cells is not part of the flow: the router,
-started on the routed database, did not converge (runs/d2d_link_sixth_pass.rst). The finish
-step repairs setup and slews by swapping cells to SLVT and hold by swapping them to slower
-flavours, which needs no routing. The partition's route repair moves no cell: it routes 56
-nets again with one M3 track beside an SRAM pin edge obstructed while the router runs.
+The finish step repairs setup and slews by swapping cells to SLVT and hold by swapping them to
+slower flavours, which needs no routing. A routed-database repair that adds or resizes cells is
+not part of the flow: on the partition (runs/d2d_link_sixth_pass.rst) and on the top's twelfth
+run (runs/tx_twelfth_run.rst) the router, started on the repaired database, did not converge.
+The partition's route repair moves no cell: it routes 56 nets again with one M3 track beside an
+SRAM pin edge obstructed while the router runs.
 
 Building
 --------
