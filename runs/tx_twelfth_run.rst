@@ -98,7 +98,8 @@ electrical (40 pins over the slew limit at SS, worst 0.3851 ns; 34 at TT; 36 at 
 0.4027 ns; both modes) and ir (VSS 2.4233%, the ``tool:`` row). Slack passed at every corner
 (setup +5.094 ps, hold +6.499 ps), as did clocks, levels, LVS, DRC in its sampled windows and
 the netlist checks; power 188.71 mW, wire 434,440 um, cell area 7,095 um2. A routing row was
-then added to the pending list.
+then added to the pending list, and ``signoff run signoff/d2d_tx.toml --only routing,electrical``
+on the same files (its own output folder) read both items open under their rows.
 
 Flat timing: the check read half of each boundary net
 -----------------------------------------------------
@@ -138,6 +139,7 @@ self-test (``make checks-selftest``) was not run again on this run.
                      routed), channels 9.72 um, summed drop 2.232% VDD and
                      2.852% VSS with sign-off's figures: pass
    top drop          1.422% VDD, 1.526% VSS with the partitions' power map: pass
+   scan shift        the partition's 4 chains and the top's 21 chains: pass
    reset four-state  pass (RTL, unchanged)
    ================= ==========================================================
 

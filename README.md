@@ -59,7 +59,7 @@ an earlier run were not measured again on the twelfth. The misses stand in `sign
 | hold buffers | under 10% of cell area | 5.91% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
 | SLVT share of cells | at most 28% | 15.97% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
 | channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_twelfth_run.rst (`make check-physical-figures`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_tenth_run.rst (`make scan-shift`) |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_twelfth_run.rst (`make scan-shift`) |
 | static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_twelfth_run.rst (`make check-physical-figures`) |
 
 Closed and open
