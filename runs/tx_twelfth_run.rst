@@ -120,8 +120,9 @@ pin at the top's node of that pin; it stops if any driver with loads is unannota
 in part. On the twelfth run 945 drivers remain unannotated, none with loads (the tree's dummy
 loads and unused input ports), and none in part. Its planted fault, a partition SPEF without
 the net of ``scan_in[3]``, is in the check's self-test; run alone at FF it stopped the check
-("parasitics missing: 0 drivers with loads unannotated, 4 partially unannotated"). The whole
-self-test (``make checks-selftest``) was not run again on this run.
+("parasitics missing: 0 drivers with loads unannotated, 4 partially unannotated"), and so it
+did in the whole self-test (``make checks-selftest`` on this run's databases), which said
+SELFTEST PASS: every check failed on its planted fault.
 
 .. table:: Own checks on the twelfth run
 

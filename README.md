@@ -76,8 +76,8 @@ project's own checks (flat timing and clock figures, cell shares, floorplan figu
 top's drop with the partitions' power map, scan shift simulation through all 21 chains),
 each seen to fail on a planted fault. The flat timing check's new rule on boundary-net
 parasitics has its planted fault in `make checks-selftest` (a partition SPEF without one port's
-net); run alone on the twelfth run it stopped the check with 4 partly unannotated drivers, and
-the whole self-test was not run again. Closed by the runs of this table: the partition's
+net): it stops the check with 4 partly unannotated drivers, and the whole self-test on the
+twelfth run's databases said SELFTEST PASS. Closed by the runs of this table: the partition's
 sign-off (SIGNOFF PASS), the top on the partition's signed-off views, top setup and hold,
 the port skew, clock pin slew, the level verdict, partition slews, DRC in the sampled windows,
 insertion, flat skew, flat setup and hold, cell shares and the summed drop.
