@@ -91,9 +91,11 @@ Open, each in `signoff/pending` with its figure:
   middle of its supply straps; its row begins with `tool:` and `make check-top-drop`, which
   draws each partition's current where its cells and SRAMs lie, stands in (1.53%);
 - the tap arrival spread, 20.0 ps at SS against 15 ps, now that the wire inside each partition
-  to its first clock buffer is counted;
-- the spine at 43,207 cells against the plan's 16,000, because the plan left out the flit
-  registers of the skid, bank, grant and crossbar stages (about 6,700 flip-flops).
+  to its first clock buffer is counted.
+
+Also open, outside the pending list since sign-off's size check passes: the spine at 43,207
+cells against the plan's 16,000, because the plan left out the flit registers of the skid,
+bank, grant and crossbar stages (about 6,700 flip-flops).
 
 Flat timing before the twelfth run read each partition copy's SPEF beside the top's, so a net
 crossing a partition's edge kept the top's wires only; its hold misses from the scan inputs
