@@ -17,8 +17,8 @@ ci:
 	$(MAKE) --no-print-directory ci-tx
 
 ci-function:
-	signoff run signoff/d2d_link.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_link_function
-	signoff run signoff/d2d_tx.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_tx_function
+	signoff run signoff/d2d_link.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_link_function
+	signoff run signoff/d2d_tx.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_tx_function
 
 ci-link: link-ci
 	signoff run signoff/d2d_link.toml --early $(LINK_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_link_early

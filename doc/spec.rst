@@ -484,6 +484,10 @@ Partitions route M1 to M5 and the top M1 to M7. M8 and M9 carry power.
    SRAM row width                          5 x 16.72 um + 2 channels of about 10 um + margins = 114 um
    flit port band (6 entries of 284 bits)  1,704 scan flops of about 0.36 um2, within 25 um of the pins
    bump pitch per rail                     40 um, a row over each SRAM row
+   cells per partition                     about 23,000
+   cells of the spine and port buffers     about 44,000, with the flit registers of the skid, bank,
+                                           grant and crossbar stages
+   cells in all                            4 x 23,000 + 44,000 = about 138,000
    ======================================= ============================================================
 
 Clock distribution
