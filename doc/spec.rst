@@ -469,7 +469,9 @@ the framer and the gearbox. The five SRAMs form a row along the partition's top
 edge in facing pairs around shared pin channels.
 
 A 15 x 15 um keep-out for the lane-repair fuse bank lies on the axis, centred
-20 um below the die centre. It takes no cells and no routing below M8. The
+20 um below the die centre. It takes no cells and no routing below M8, and the
+rows beside it stop 1 um short of it, so that pin access never needs a wire
+end next to its edge. The
 buses to the lower partitions pass on either side of it.
 
 Partitions route M1 to M5 and the top M1 to M7. M8 and M9 carry power.
@@ -502,7 +504,19 @@ centre, so the detour lies ahead of the first split. From the centre a
 horizontal bar reaches both sides of the spine, and vertical bars reach four
 taps, one on each partition's ``clk_core`` pin at the middle of its inner edge.
 A fifth, delay-matched branch feeds the spine's own tree, which is built to the
-partition tree's insertion delay.
+partition tree's insertion delay. The spine's branch is folded: its bar buffer
+stands a partition bar's length above the centre and drives a bar of that length
+back down to the spine's tap beside the centre. It has half a partition bar
+buffer's drive, since it drives one bar where a partition bar buffer drives two,
+so the spine's tap sees a partition tap's wire delay and input slew. The spine's
+tree and its arms start at the centre.
+
+Tap arrival is measured at the input of the first clock buffer below each tap:
+``clkbuf_0_clk_core`` inside each partition and ``clkbuf_0_clk_core_spine`` in
+the spine. These are the points where each tree's own distribution begins, so
+the tap spread counts every wire that the H-tree drives, including the wire
+inside a partition from its ``clk_core`` pin to its first buffer, and nothing
+that a tree builder balances.
 
 .. table:: Clock budgets
 
@@ -527,7 +541,12 @@ rail with a bump row over each SRAM row. Each bump is modelled as its pad
 footprint on the M9 straps. M8 and M9 form the top mesh. A partition has M1 and
 M2 rails and M4 and M5 straps, with its supply pins on M5, and its SRAMs connect
 through M4 and M5. The spine's rails are fed by M5 strap pairs about 5.4 um apart,
-the outermost 1 um inside each spine edge, and each 4 um strip has a pair of its own. The 3% static drop is shared out as 1% inside a partition
+the outermost 1 um inside each spine edge, and each 4 um strip has a pair of its own.
+The M8 straps, 0.5 um wide, alternate between the rails at half of a pitch of
+about 2 um. The pitch divides the distance between the lower and the upper row
+of partitions, so that every partition copy meets the same strap pattern, and
+the middle of each partition's supply pins lies halfway between a VSS and a VDD
+strap. Sign-off draws a partition's current at the middle of its supply pins. The 3% static drop is shared out as 1% inside a partition
 and 2% at the top, with 2 mW for each SRAM.
 
 Timing budgets

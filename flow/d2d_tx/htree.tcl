@@ -116,9 +116,19 @@ dict for {name tap} $taps {
   $pin connect $net
 }
 
-# spine branch
-set spine_bar [place_buffer htree_bar_spine $bar_cell [expr {$axis + $inset}] [expr {$centre_y + 2.0}]]
-set spine_tap [place_buffer htree_tap_spine $tap_cell [expr {$axis + $inset}] [expr {$centre_y + 4.0}]]
+# spine branch, folded to match a partition branch
+# A partition's bar buffer drives two vertical bars to two taps. The spine's bar buffer, at
+# half that drive, stands as far above the centre and drives one bar of the same length back
+# down to the spine's tap beside the centre, so that this tap sees a partition tap's wire
+# delay and input slew while the spine's tree and its arms still start at the centre. With
+# both buffers beside the centre, the spine's tap led the partitions' first clock buffers by
+# 20.0 ps at SS on the twelfth run, 18.6 ps of it before the taps' outputs.
+set bar_reach [expr {[tcl::mathop::+ {*}[lmap {name tap} $taps {expr {abs([lindex $tap 2] - $centre_y)}}]] / [dict size $taps]}]
+set spine_bar_cell BUFx6f_ASAP7_75t_L
+set spine_tap_y [expr {$centre_y + 4.0}]
+set spine_bar [place_buffer htree_bar_spine $spine_bar_cell [expr {$axis + $inset}] [expr {$spine_tap_y + $bar_reach}]]
+set spine_tap [place_buffer htree_tap_spine $tap_cell [expr {$axis + $inset}] $spine_tap_y]
+puts [format "H-tree: spine bar buffer %.1f um above the spine tap, the partition taps' distance from their bar buffers" $bar_reach]
 set spine_mid [clock_net htree_bar_spine_out]
 set spine_root [clock_net clk_core_spine]
 listen $spine_bar $bar

@@ -1,6 +1,10 @@
 set block [ord::get_db_block]
 
-# rows split at the fuse keep-out
+# rows split at the fuse keep-out, 1 um short of it
+# On the twelfth run a BUFx2 ended 0.15 um from the keep-out, whose obstructions cover M1 to
+# M7, and the router could reach its input only with an M2 end 15 nm from the obstruction
+# (the one marker left, net7505).
+set keepout_gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     continue
@@ -19,8 +23,8 @@ foreach blockage [$block getBlockages] {
     lassign [$row getOrigin] x y
     set orient [$row getOrient]
     set name [$row getName]
-    set left_sites [expr {([$keepout xMin] - $x) / $pitch}]
-    set right_x [expr {$x + (([$keepout xMax] - $x + $pitch - 1) / $pitch) * $pitch}]
+    set left_sites [expr {([$keepout xMin] - $keepout_gap - $x) / $pitch}]
+    set right_x [expr {$x + (([$keepout xMax] + $keepout_gap - $x + $pitch - 1) / $pitch) * $pitch}]
     set right_sites [expr {([$box xMax] - $right_x) / $pitch}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block ${name}_left $site $x $y $orient HORIZONTAL $left_sites $pitch
