@@ -42,8 +42,9 @@ Top-level ports
 
 A fabric transfer takes place on a rising edge of ``clk_core`` at which
 ``fab_valid[i]`` and ``fab_ready[i]`` are both high. ``fab_ready`` is a
-register output. A stream may raise ``fab_valid`` whatever ``fab_ready`` is,
-and must hold its flit until the transfer.
+register output, and its four bits come from one register, so they are always
+equal. A stream may raise ``fab_valid`` whatever ``fab_ready`` is, and must hold
+its flit until the transfer.
 
 The ack/nak port has no back-pressure. One ack or nak per link per cycle can
 arrive, and any number of links may report in one cycle.
@@ -58,20 +59,32 @@ An access is a four-phase handshake on ``clk_cfg``. The requester raises
 them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 The requester then lowers ``cfg_req``, and the bridge lowers ``cfg_ack``. The
 next request may be raised once ``cfg_ack`` is low. A write takes effect in
-``clk_core`` before ``cfg_ack`` rises.
+``clk_core`` before ``cfg_ack`` rises, and its ``cfg_rdata`` holds the
+register's value from before the write. Only ``cfg_addr[7:2]`` and
+``cfg_wdata[15:0]`` are used.
 
 An access takes about four ``clk_cfg`` cycles and two ``clk_core`` cycles plus
-the synchronizers. While ``clk_core`` logic is in reset, an access waits without
-``cfg_ack`` and completes after the reset. While ``clk_cfg`` logic is in reset
-the port ignores ``cfg_req`` and holds ``cfg_ack`` low. A request that is still
-high when ``cfg_rst_n`` ends is then served.
+the synchronizers. The port carries one access at a time, so two accesses never
+meet on a register.
+
+While ``clk_core`` logic is in reset, an access waits without ``cfg_ack``. It is
+carried out after the reset, on the registers' reset values, and then
+acknowledged. A write carried out just before the reset is undone by it, even
+when its ``cfg_ack`` follows. While ``clk_cfg`` logic is in reset the port
+ignores ``cfg_req`` and holds ``cfg_ack`` low and ``cfg_rdata`` at zero. An
+access whose request had already reached ``clk_core`` is carried out there
+without a ``cfg_ack``. A request that is still high when ``cfg_rst_n`` ends is
+served as a new access, even if it was acknowledged before the reset. The edges
+at which each reset acts on the ports are given in Utiel-D2D integration,
+section Resets.
 
 Registers
 ---------
 
 Registers lie in the ``clk_core`` domain and reset with ``rst_n``. Unmapped
 addresses read zero, and writes to them or to read-only fields are ignored.
-Counters saturate at their largest value.
+Counters saturate at their largest value. No register clears on read, and the
+counters clear only with ``rst_n``.
 
 .. table:: Register map
 
@@ -80,7 +93,7 @@ Counters saturate at their largest value.
    ========== ================ ====== ========= ==================================================
    0x00       ``ID``           RO     0xD2D0001 block identifier
    0x04       ``REPLAY_LIMIT`` RW     1024      11:0 cycles without window progress before a replay
-   0x08       ``DRAIN_LIMIT``  RW     4096      15:0 cycles from a first loss report to the drain's end
+   0x08       ``DRAIN_LIMIT``  RW     4096      15:0 cycles from a sequence's start to the drain's end
    0x0C       ``RETURN``       RW1S   0         3:0 return command for link ``N``, pending until run
    0x10       ``STATUS``       RO     0         see below
    0x20+4N    ``LINK_STATE``   RO     0         15:0 lost-lane mask, 17:16 width code, 31:20 round trip
@@ -96,43 +109,118 @@ Counters saturate at their largest value.
    3:0      link ``N`` has failed
    7:4      link ``N`` is in a lane-loss or return sequence
    11:8     link ``N`` has ended its restart
-   12       the bridge is open for data
+   12       the bridge is open for data, sticky until ``rst_n``
    13       bridge fault, sticky until ``rst_n``
    ======== ================================================================
 
-A write of 1 to ``RETURN`` bit ``N`` sets it. The bit clears when link ``N``'s
-return sequence starts, or at once if the link has failed. ``LINK_STATE`` of a
+A write of 1 to ``RETURN`` bit ``N`` sets it, and a write of 0 leaves it. The
+bit clears when link ``N``'s return sequence starts, or in the next cycle if the
+link has failed. A sequence starts with the lane-loss report or the return
+command, and ``DRAIN_LIMIT`` is taken then. Bit 12 of ``STATUS`` stays set after
+a link failure, although ``fab_ready`` is then low. ``LINK_STATE`` of a
 failed link keeps its last width code. The width code is 0 for 16 lanes, 1 for
 8 and 2 for 4. A read returns a 32-bit value sampled in one ``clk_core`` cycle.
 
 Requests that meet
 ------------------
 
-.. table:: Outcomes of requests that meet on one resource
+The tables give the outcome wherever two requests can meet on one register,
+counter, buffer or link, and say so where the design keeps them apart.
 
-   ====================================================== ===================================================================
-   case                                                   outcome
-   ====================================================== ===================================================================
-   flits on several streams in one cycle                  bridge sequence numbers in stream order, lowest stream first
-   ack or nak on several links in one cycle               each link handles its own, independently
-   ack or nak while the window is empty                   accepted only for one below the next sequence number
-   ack or nak before the first restart marker             ignored, not counted
-   nak during the restart                                 dropped and counted
-   nak during a drain                                     releases what it names and ends the drain without a replay
-   replay-timer expiry during a drain                     ends the drain without a replay
-   nak during a replay, not ignored                       replay stops at the next frame boundary and a new replay starts
-   nak naming one below a replay still in its round trip  ignored
-   lane loss during a replay on the new table             replay stops at the next frame boundary and a new sequence starts
-   further loss during a drain                            lost-lane mask updated, drain goes on with its first deadline
-   ``RETURN`` written while the link is in a sequence     remembered, runs after the sequence unless the link has failed
-   ``RETURN`` written for a failed link                   ignored, and the bit clears
-   ``RETURN`` written for several links at once           each link runs its own sequence
-   ``REPLAY_LIMIT`` written while a timer runs            new limit compared from the next cycle
-   ``DRAIN_LIMIT`` written during a drain                 taken at the next first report
-   register read of a counter that counts that cycle      the value before or after the count, whole
-   lane loss on two links in one cycle                    each link runs its own sequence
-   lane good rises on a lost lane                         no effect until the return command
-   ====================================================== ===================================================================
+.. table:: Register file
+
+   ============================================================ ================================================================
+   case                                                         outcome
+   ============================================================ ================================================================
+   ``RETURN`` bit ``N`` written with 1 in the cycle that link   the write wins, the bit stays set, and a second return sequence
+   ``N``'s return sequence starts                               follows the first
+   ``RETURN`` written while the link is in a sequence, or       the bit stays set and the return runs once the link is running
+   before its first table after ``rst_n``                       again, unless it has failed by then
+   ``RETURN`` written for a failed link                         ignored, and the bit clears in the next cycle
+   ``RETURN`` written for several links at once                 each link runs its own sequence
+   ``REPLAY_LIMIT`` written while a replay timer or the         the new limit is compared from the second ``clk_core`` cycle
+   restart's quiet time counts                                  after the write. The count goes on, so a limit at or below it
+                                                                expires the timer or ends the quiet time at once
+   ``DRAIN_LIMIT`` written during a drain                       the drain keeps its deadline, and the new value is taken when
+                                                                the next sequence starts
+   read of a counter in the cycle that it counts                the value before that count. All fields of one read come from
+                                                                the same cycle
+   dropped ack and replay start on one link in one cycle        both counters of ``LINK_COUNT`` count
+   ============================================================ ================================================================
+
+.. table:: Fabric, scheduler and credits
+
+   ============================================================ ================================================================
+   case                                                         outcome
+   ============================================================ ================================================================
+   flits on several streams in one cycle                        bridge sequence numbers in stream order, lowest stream first
+   more flits presented than links eligible                     the oldest flits go to the eligible links in turn, starting at
+                                                                the link after the last one granted. The rest wait
+   credit returned to a link in the cycle that it is granted    the credit counter is unchanged, and the returning credit makes
+                                                                the link eligible in that cycle
+   ``ctl_hold`` or ``ctl_fail`` of a link rises                 the link can still take one grant in that cycle. The flit waits
+                                                                in the staging FIFO, or is discarded and counted in
+                                                                ``LINK_LOST`` if the link has failed
+   flit written into the staging FIFO in the cycle that the     both happen, and the FIFO level is unchanged
+   framer takes the head
+   ============================================================ ================================================================
+
+.. table:: Retry window and replay, per link
+
+   ============================================================ ================================================================
+   case                                                         outcome
+   ============================================================ ================================================================
+   ack or nak on several links in one cycle                     each link handles its own, independently
+   acks or naks on one link in consecutive cycles               each is judged against the window left by the one before
+   ack or nak in the cycle that a data frame takes the next     both take effect. The new frame is not yet in the accepted range
+   sequence number
+   ack or nak while the window is empty                         accepted only for one below the next sequence number
+   ack or nak before the first restart marker after ``rst_n``   ignored, not counted
+   nak during the restart                                       dropped and counted
+   ack or nak for a failed link                                 ignored, not counted
+   nak and replay-timer expiry in one cycle                     one replay, from the nak's ``s+1``
+   replay-timer expiry in the cycle that an ack releases        the replay starts at the oldest frame still open, and is its
+   frames                                                       replay-start marker alone when none is left
+   ack that releases frames while a replay waits to start       the replay's start moves to the new oldest open frame. In the
+                                                                cycle that the replay starts, it keeps its start
+   ack that releases frames during a replay                     the replay still sends them, and the far end discards them
+   nak during a replay, not ignored                             the replay stops at the next frame boundary, after the frames
+                                                                already read, and a new replay starts
+   nak whose ``s+1`` is the first frame of a replay still       its release applies, and no replay starts
+   within one round trip of its start
+   nak or timer expiry between ``ctl_load`` and the new         no replay of its own. The one replay after the stripe-change
+   table's use                                                  marker starts at the oldest open frame
+   frame write and replay read of the retry store               never in one cycle, since no flit is taken while a replay is
+                                                                requested or running. A frame is written at ``seq[6:0]`` only
+                                                                when no open frame holds that index, and is read back no
+                                                                earlier than the cycle after its write
+   ============================================================ ================================================================
+
+.. table:: Lane loss and re-stripe, per link
+
+   ============================================================ ================================================================
+   case                                                         outcome
+   ============================================================ ================================================================
+   nak during a drain                                           releases what it names and ends the drain without a replay
+   replay-timer expiry during a drain                           ends the drain without a replay
+   flit on its way to the link when the hold rises              enters the staging FIFO and is sent after the stripe-change
+                                                                marker and the replay
+   frame taken by the framer before the hold rises              leaves on the old table and stays in the window until it is
+                                                                acked or replayed on the new table
+   ``phyN_lane_good`` bit falls during a frame                  the lane carries the rest of the frame, since lanes and
+                                                                ``phyN_lane_active`` change only at frame boundaries
+   lane loss while a replay runs or waits                       the replay stops at the next frame boundary, a waiting one is
+                                                                dropped, and a new sequence starts
+   further loss during a drain                                  lost-lane mask updated, and the drain goes on with its first
+                                                                deadline
+   loss of a lane of the current table during the table build   mask updated, and the table being built is kept. If the lane is
+                                                                in that table, the link is held again right after its load
+   ``phyN_lane_good`` bit falls on a lane outside the current   no report, and the lane is not marked lost. It is left out of a
+   table                                                        later table only if it is low when that table is built
+   ``phyN_lane_good`` bit rises on a lost lane                  no effect until the return command or ``rst_n``
+   lane loss and ``RETURN`` in one cycle                        the lane-loss sequence runs first, then the return sequence
+   lane loss on two links in one cycle                          each link runs its own sequence
+   ============================================================ ================================================================
 
 Partition ports
 ---------------
