@@ -22,6 +22,7 @@ set insertion_limit [input FLAT_INSERTION_PS 595]
 set skew_limit [input FLAT_SKEW_PS 100]
 set failures {}
 set clock_failures {}
+puts "inputs of $mode/$corner: top_verilog $top_verilog link_verilog $link_verilog top_spef $top_spef link_spef $link_spef top_sdc $top_sdc link_sdc $link_sdc work $work threads [thread_count]"
 
 proc body {} {
     uplevel #0 {
@@ -186,6 +187,29 @@ proc body {} {
         set sides [dict get {slow {max min} fast {min}} $corner]
         set registers [all_registers]
         set captures [concat $registers [get_cells -hierarchical -filter "is_clock_gate == 1" *]]
+
+        # start and end cells on each side of the partitions' edges
+        set spine_starts {}
+        set spine_ends {}
+        set copy_starts [dict create]
+        set copy_ends [dict create]
+        foreach copy $copies {
+            dict set copy_starts $copy {}
+            dict set copy_ends $copy {}
+        }
+        foreach {cells spine_list copy_lists} {registers spine_starts copy_starts captures spine_ends copy_ends} {
+            foreach cell [set $cells] {
+                set copy [lindex [split [get_full_name $cell] /] 0]
+                if {$copy in $copies} { dict lappend $copy_lists $copy $cell } else { lappend $spine_list $cell }
+            }
+        }
+        set crossings [dict create \
+            spine-to-partition [list [list $spine_starts [concat {*}[dict values $copy_ends]]]] \
+            partition-to-spine [list [list [concat {*}[dict values $copy_starts]] $spine_ends]]]
+        foreach copy $copies {
+            set others [concat {*}[lmap other $copies {if {$other eq $copy} continue; dict get $copy_ends $other}]]
+            dict lappend crossings partition-to-partition [list [dict get $copy_starts $copy] $others]
+        }
         foreach side $sides {
             set check [dict get {max setup min hold} $side]
             set worst [sta::worst_slack_cmd $side]
@@ -210,6 +234,30 @@ proc body {} {
                     puts "  [format %8.1f [sta::time_sta_ui [$end slack]]] ps  [get_full_name [[$end path] pin]] from [get_full_name [[[$end path] start_path] pin]]"
                 }
                 if {$group_worst < 0} { lappend failures "$group $check WNS [ps $group_worst] ps" }
+            }
+
+            # Paths across the partitions' edges are reported only. A negative slack there has
+            # already failed the register-to-register group. The next search frees the path
+            # ends, so their figures are copied out at once.
+            dict for {group queries} $crossings {
+                set found {}
+                foreach query $queries {
+                    lassign $query from to
+                    if {![llength $from] || ![llength $to]} continue
+                    foreach end [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+                        lappend found [list [$end slack] [get_full_name [[$end path] pin]] [get_full_name [[[$end path] start_path] pin]]]
+                    }
+                }
+                if {![llength $found]} {
+                    puts "FIGURE $check/$mode/$corner/$group wns_ps none"
+                    continue
+                }
+                set found [lrange [lsort -real -index 0 $found] 0 2]
+                puts "FIGURE $check/$mode/$corner/$group wns_ps [ps [lindex $found 0 0]]"
+                foreach item $found {
+                    lassign $item slack end start
+                    puts "  [format %8.1f [sta::time_sta_ui $slack]] ps  $end from $start"
+                }
             }
         }
 
