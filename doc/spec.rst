@@ -511,6 +511,31 @@ buffer's drive, since it drives one bar where a partition bar buffer drives two,
 so the spine's tap sees a partition tap's wire delay and input slew. The spine's
 tree and its arms start at the centre.
 
+.. table:: H-tree stages
+
+   ============== ================== ========================================== ==================
+   stage          cell               drives                                     input slew at SS
+   ============== ================== ========================================== ==================
+   root           BUFx16f            trunk up the axis to 3 um below the         16 ps
+                                     keep-out, about 70 um
+   trunk          BUFx16f            trunk around the keep-out to the centre,    not read
+                                     about 35 um
+   centre         BUFx16f            horizontal bar, 30 um to each side, and     19 ps
+                                     the spine's folded branch
+   bar (2)        BUFx12f            two vertical bars of about 52 um, one to    23 ps
+                                     each tap on its side
+   spine bar      BUFx6f             one vertical bar of the same length,        22 ps
+                                     half a partition bar's load
+   tap (5)        BUFx12f            2 um to a partition's ``clk_core`` pin and  34 to 37 ps
+                                     its wire to the first buffer, or the
+                                     spine's tree
+   ============== ================== ========================================== ==================
+
+Every stage's input slew stays under two thirds of the 60 ps clock pin limit at
+SS, so that the H-tree adds little slew-dependent spread between its branches.
+The slews are those read at SS in flat timing of the twelfth run's routed top,
+before the spine's branch was folded.
+
 Tap arrival is measured at the input of the first clock buffer below each tap:
 ``clkbuf_0_clk_core`` inside each partition and ``clkbuf_0_clk_core_spine`` in
 the spine. These are the points where each tree's own distribution begins, so
