@@ -10,6 +10,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make model       Murphi model checks of the link protocol"
 	@echo "make signoff     both levels to GDS, sign-off at both levels and the own checks"
+	@echo "make handoff     the hand-off views of both levels into build/handoff"
 
 # checks of every landing: function at both levels beside the partition's placement
 ci:

@@ -119,6 +119,8 @@ Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make link-finish`, `make link-abstract` | the partition to GDS and its views |
 | `make tx-gpl`, `make tx-cts`, `make tx-finish` | the top through placement, the H-tree, and to GDS |
 | `make tx-ir-estimate` | the flow's drop estimate of the top's grid at placement, fed at the sign-off bumps |
+| `make handoff` | the hand-off views of both levels into `build/handoff/`, after the same stages as `make signoff` (below) |
+| `make tx-htree` | the H-tree script alone on the placed top database, with its report |
 | `make link-picture`, `make tx-picture` | the routed layout pictures in `runs/` |
 | `make checks`, `make checks-selftest` | flat timing and clock figures, cell shares, floorplan figures, the top's drop with the partitions' power map (`make check-top-drop`, after sign-off at both levels), and their planted faults |
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation through every chain, and its planted faults |
@@ -128,3 +130,25 @@ Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 | `make test-depth` | the credit-loop check at a FIFO depth of 4 |
 
 `build/` holds every result and is never committed.
+
+Hand-off views
+--------------
+
+`make handoff` writes one folder per level under `build/handoff/`, with a generated
+`README` that lists every file and marks the estimates:
+
+| view | `d2d_link` | `d2d_tx` |
+|---|---|---|
+| GDS | the partition | the top with the four partitions merged in |
+| abstract | LEF with pins, obstructions and supply pins | LEF of the block |
+| timing | Liberty at SS and at FF, each written with one corner loaded | the same, functional mode |
+| netlist | Verilog with and without supply connections | the same |
+| parasitics | SPEF at SS and FF | SPEF at SS and FF, and the SPEF joined over both levels that flat timing reads |
+| constraints | SDC of the functional and scan shift modes | the same |
+| budgets | port budgets with their reference clocks, and the pin order by edge | the same |
+
+The kit has no layout for the SRAM `fakeram7_128x64`, so the GDS holds it as an
+empty cell, and its only timing view is typical. The kit's extraction rules hold
+one RC model, so the SS and FF SPEFs differ only in their header. The top's
+Liberty views cover the functional mode only, since its constraints hold `scan_en`
+low. The integration notes are `doc/integration.rst`.
