@@ -43,3 +43,5 @@ tx_eleventh_second,d2d_tx,global route (port buffers drawn back to 25 um; stoppe
 tx_eleventh_run,d2d_tx,sign-off (fourth attempt; soft blockages over the channels; density 0.68),15.4,0,4.2,0,0 router markers,7089.2,runs/tx_eleventh_run.rst
 tx_twelfth_first,d2d_tx,finish (incremental global route after the hook's repairs; stopped before sign-off),-124.4,-380.8,8.1,0,,,runs/tx_twelfth_run.rst
 tx_twelfth_run,d2d_tx,sign-off (second attempt; fresh global route after the hook's repairs),5.1,0,6.5,0,1 router marker,7095,runs/tx_twelfth_run.rst
+tx_thirteenth_first,d2d_tx,global route (folded spine branch; M8 every 2 um; keep-out row gap; BUFx4f port buffers; slew rounds after the fresh route: GRT-0116 in the first round),,,,6 gcells,,,runs/tx_thirteenth_run.rst
+tx_thirteenth_run,d2d_tx,finish (second attempt; slew round allowed congestion; not signed off),-170.4,-4861.4,-74.8,0,0 router markers,,runs/tx_thirteenth_run.rst

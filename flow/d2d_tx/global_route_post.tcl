@@ -82,23 +82,6 @@ detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_shift.rpt
 estimate_parasitics -global_routing
 report_slew_misses "after"
-
-# Slew once more on the fresh route's wires, a round at a time. On the twelfth run the fresh
-# route left 21 pins over the limit that the repair before it had cleared, on nets under the
-# fabric pins whose cells the legaliser had moved, and routed they read up to 0.40 ns.
-for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-  repair_design -verbose -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  detailed_placement
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew_$round.rpt
-  estimate_parasitics -global_routing
-  report_slew_misses "round $round"
-}
 report_worst_slack -max
 report_worst_slack -min
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -18,16 +18,27 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off.** The latest figures come from the top's twelfth run (runs/tx_twelfth_run.rst,
+**Not signed off.** The figures come from the top's twelfth run (runs/tx_twelfth_run.rst,
 second attempt, flow of commit `c3011f7` with the finish step run by hand after the route stage),
 on the partition rebuilt from the RTL with views written without driving cells (SIGNOFF PASS).
 The top's sign-off passes slack (setup +5.1 ps at SS, hold +6.5 ps at FF), clocks, levels, LVS,
 DRC in its sampled windows and the netlist checks; it fails on one router marker and is open on
 slews at the spine's port edge (40 pins at SS, 36 at FF, up to 0.4027 ns against 0.32) and on the
-VSS drop (2.42%, a row whose reason begins with `tool:`). Flat timing, now read with both levels'
+VSS drop (2.42%, a row whose reason begins with `tool:`). Flat timing, read with both levels'
 parasitics joined at the partitions' edges, passes setup and hold in both modes at SS and FF; its
 clock figures fail on the tap arrival spread at SS (20.0 ps against 15). Rows below that name
 an earlier run were not measured again on the twelfth. The misses stand in `signoff/pending`.
+
+The thirteenth run (runs/tx_thirteenth_run.rst) carried fixes for the tap spread (the spine's
+H-tree branch folded to a partition branch's length), the VSS drop (M8 straps every 2 um, with
+each partition row's supply pin middle halfway between the rails), the router marker (rows
+stop 1 um short of the fuse keep-out) and the port-edge slews (wider fabric input buffers, and
+slew repaired again after the fresh global route). Its route stage missed timing (setup
+-170.4 ps at SS, hold -74.8 ps at FF after the finish step, 152 slew pins), so it was not
+signed off; the repeated slew repair made the band under the fabric pins worse and has been
+taken out of the flow. The other three fixes stay in the flow of this commit and have not yet
+been measured on a signed design. No release has been made: `make signoff` has not been run
+from a clean checkout of one commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -88,8 +99,10 @@ Open, each in `signoff/pending` with its figure:
   router detoured where the fabric ports' input buffers, hold buffers and ingress logic meet;
 - one router marker on the top (M2 spacing of net7505 to an obstruction);
 - the top's VSS drop: sign-off reads 2.42% where it ties each partition's current to the
-  middle of its supply straps; its row begins with `tool:` and `make check-top-drop`, which
-  draws each partition's current where its cells and SRAMs lie, stands in (1.53%);
+  middle of its supply straps, which on the twelfth run's grid lay 2 um from the nearest VSS
+  M8 strap and on a VDD strap (VDD 1.53%); the M8 grid of the flow now puts those middles
+  halfway between the rails, not yet measured on a signed run, and `make check-top-drop`,
+  which draws each partition's current where its cells and SRAMs lie, reads 1.53%;
 - the tap arrival spread, 20.0 ps at SS against 15 ps, now that the wire inside each partition
   to its first clock buffer is counted.
 
