@@ -106,6 +106,15 @@ Open, each in `signoff/pending` with its figure:
 - the tap arrival spread, 20.0 ps at SS against 15 ps, now that the wire inside each partition
   to its first clock buffer is counted.
 
+Weaknesses found while writing the interface's outcomes, documented there and left in the
+frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
+in that cycle is dropped; on `rst_n`, `phyN_lane_active` falls one cycle before the lanes go to
+zero; and a `RETURN` write in the cycle its return sequence starts runs a second sequence.
+`make link-picture` still draws the partition's GDS in KLayout, where the SRAMs have no layout;
+runs/d2d_link_layout.png was drawn from the database with `flow/common/layout_image.tcl`
+(`IMAGE_PORT_NETS=1 IMAGE_MACROS=1 IMAGE_RESOLUTION=0.12`), and the target follows with the
+next change to the partition's flow, whose stamps include `flow/link.mk`.
+
 Flat timing before the twelfth run read each partition copy's SPEF beside the top's, so a net
 crossing a partition's edge kept the top's wires only; its hold misses from the scan inputs
 into the partitions on the tenth and eleventh runs were read that way. It now reads one SPEF
