@@ -73,11 +73,24 @@ run, on the same netlist, and M6 and M7 carried 35,231 and 71,489 um against 26,
 43,324; which of the changes (the wider port buffers in the crowded band, the twice as many
 M5-to-M8 stacks, the folded branch) caused it was not separated.
 
+Sign-off of the items the fixes address
+---------------------------------------
+
+``signoff run signoff/d2d_tx.toml --only ir,routing,electrical,slack -j 6`` on this run's
+final database said SIGNOFF FAIL on slack and electrical, as the finish step had shown, and:
+
+- ir passed: VDD 1.9254% (13.5 mV at u_link1's pin middle), VSS 1.9469% (13.6 mV at
+  u_link0's), both at most 2%; the twelfth run's grid read 1.53% and 2.42% there. The margin is
+  small, and the thirteenth run's power is that of a design that missed timing.
+- routing passed: no router marker. Both rows of the pending list (the VSS drop and the
+  marker) were taken out, since nothing fails under them.
+
 What is open
 ------------
 
-The fixes of the tap spread, the VSS drop and the router marker were not measured on a signed
-design: this run's timing failed before sign-off. The router ended with no marker here. The
+The fixes of the VSS drop and the router marker passed sign-off's own items on this run, and the
+tap spread was read in flat timing (below, where it finished); none was measured on a signed
+design, since this run's timing failed. The
 band under the fabric pins still needs room of its own, such as a lower density there or
 fewer cells per pin, judged at global route before a run goes on to detailed routing. Nothing
 on this run was signed off, and flat timing and the own checks were not run on it.

@@ -57,10 +57,10 @@ from a clean checkout of one commit.
 | partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS passes | runs/d2d_link_route_eco.rst (sign-off) |
 | partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
 | top setup and hold slack | not negative | setup +5.1 ps at SS, hold +6.5 ps at FF, both modes | runs/tx_twelfth_run.rst (sign-off) |
-| top routing | no violation | 1 router marker (M2 spacing of net7505 to an obstruction) | runs/tx_twelfth_run.rst (sign-off) |
+| top routing | no violation | twelfth run 1 router marker (M2 spacing of net7505 to the keep-out); thirteenth run none | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (sign-off routing item) |
 | top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_twelfth_run.rst (sign-off) |
 | top slews | at most 0.32 ns | 40 pins over at SS (0.3851 ns), 34 at TT, 36 at FF (0.4027 ns), at the spine's port edge | runs/tx_twelfth_run.rst (sign-off) |
-| top static IR drop | 2% | sign-off VDD passes, 2.42% VSS (`tool:` row); own check with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_twelfth_run.rst (sign-off, `make check-top-drop`) |
+| top static IR drop | 2% | twelfth run 1.53% VDD, 2.42% VSS; thirteenth run (new M8 grid, timing missed) 1.93% VDD, 1.95% VSS; own check on the twelfth with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (sign-off ir item, `make check-top-drop`) |
 | port skew at the top's port registers | 44.4 ps | passes at every corner | runs/tx_twelfth_run.rst (sign-off clocks) |
 | clock pin slew | 60 ps | passes | runs/tx_twelfth_run.rst (sign-off clocks) |
 | flat timing over both levels | no negative slack | setup +5.1 ps at SS; hold +19.3 ps at SS and +1.6 ps at FF, both modes, boundary nets read whole | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
@@ -97,12 +97,11 @@ Open, each in `signoff/pending` with its figure:
 
 - the top's slews at the spine's port edge: 40 pins at SS and 36 at FF, on nets that the
   router detoured where the fabric ports' input buffers, hold buffers and ingress logic meet;
-- one router marker on the top (M2 spacing of net7505 to an obstruction);
-- the top's VSS drop: sign-off reads 2.42% where it ties each partition's current to the
-  middle of its supply straps, which on the twelfth run's grid lay 2 um from the nearest VSS
-  M8 strap and on a VDD strap (VDD 1.53%); the M8 grid of the flow now puts those middles
-  halfway between the rails, not yet measured on a signed run, and `make check-top-drop`,
-  which draws each partition's current where its cells and SRAMs lie, reads 1.53%;
+- one router marker on the twelfth run (M2 spacing of net7505 to the fuse keep-out), and
+  the VSS drop of 2.42% there, where sign-off ties each partition's current to the middle of
+  its supply pins, 2 um from the nearest VSS M8 strap; with the flow's new rows and M8 grid the
+  thirteenth run routed with no marker and read 1.93% VDD and 1.95% VSS in sign-off's ir item,
+  so both rows left the pending list, but that run missed timing and was not signed off;
 - the tap arrival spread, 20.0 ps at SS against 15 ps, now that the wire inside each partition
   to its first clock buffer is counted.
 
