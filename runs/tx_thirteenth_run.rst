@@ -85,12 +85,33 @@ final database said SIGNOFF FAIL on slack and electrical, as the finish step had
 - routing passed: no router marker. Both rows of the pending list (the VSS drop and the
   marker) were taken out, since nothing fails under them.
 
+Flat timing of the thirteenth run
+---------------------------------
+
+``make check-flat-timing CHECKS_SESSIONS="func/slow func/fast"`` on this run, at SS:
+
+.. table:: Clock figures at SS, flat, both levels' parasitics joined
+
+   ================= ======================= =========================
+   figure            twelfth run             thirteenth run
+   ================= ======================= =========================
+   tap spread        20.0 ps (spine first)   1.4 ps (158.1 to 159.5)
+   insertion         423.2 ps                519.2 ps
+   flat skew         62.5 ps                 143.5 ps (fails)
+   ================= ======================= =========================
+
+The folded branch brought the spine's tap to within 0.6 ps of the partitions' taps. The flat
+skew failed on a spine register under the fabric pins (``u_ingress.skid_flit[1915]``, 485.4 ps
+against 341.9 ps in u_link3), in the band whose routing failed; setup (-170.4 ps) and hold
+(-59.0 ps) failed at SS as in the finish step. The FF session had not finished when this
+record was written.
+
 What is open
 ------------
 
 The fixes of the VSS drop and the router marker passed sign-off's own items on this run, and the
-tap spread was read in flat timing (below, where it finished); none was measured on a signed
-design, since this run's timing failed. The
+tap spread was read in flat timing (above); none was measured on a signed design, since this
+run's timing failed. The
 band under the fabric pins still needs room of its own, such as a lower density there or
 fewer cells per pin, judged at global route before a run goes on to detailed routing. Nothing
 on this run was signed off, and flat timing and the own checks were not run on it.

@@ -64,7 +64,7 @@ from a clean checkout of one commit.
 | port skew at the top's port registers | 44.4 ps | passes at every corner | runs/tx_twelfth_run.rst (sign-off clocks) |
 | clock pin slew | 60 ps | passes | runs/tx_twelfth_run.rst (sign-off clocks) |
 | flat timing over both levels | no negative slack | setup +5.1 ps at SS; hold +19.3 ps at SS and +1.6 ps at FF, both modes, boundary nets read whole | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 20.0 ps at SS (fails), 14.2 ps at FF, counting the wire inside each partition to its first clock buffer | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | twelfth run 20.0 ps at SS (fails), 14.2 ps at FF; thirteenth run (spine branch folded, timing missed) 1.4 ps at SS | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (`make check-flat-timing`) |
 | insertion delay | at most 595 ps | 423.2 ps at SS | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
 | flat skew over both levels | at most 100 ps | 62.5 ps at SS, 55.1 ps at FF | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
 | hold buffers | under 10% of cell area | 5.91% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
@@ -102,8 +102,9 @@ Open, each in `signoff/pending` with its figure:
   its supply pins, 2 um from the nearest VSS M8 strap; with the flow's new rows and M8 grid the
   thirteenth run routed with no marker and read 1.93% VDD and 1.95% VSS in sign-off's ir item,
   so both rows left the pending list, but that run missed timing and was not signed off;
-- the tap arrival spread, 20.0 ps at SS against 15 ps, now that the wire inside each partition
-  to its first clock buffer is counted.
+- the tap arrival spread, 20.0 ps at SS against 15 ps on the twelfth run; with the spine's
+  branch folded, the thirteenth run read 1.4 ps at SS in flat timing, but its flat skew failed
+  (143.5 ps, a spine register under the fabric pins) along with its timing.
 
 Weaknesses found while writing the interface's outcomes, documented there and left in the
 frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
