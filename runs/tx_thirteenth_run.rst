@@ -103,8 +103,8 @@ Flat timing of the thirteenth run
 The folded branch brought the spine's tap to within 0.6 ps of the partitions' taps. The flat
 skew failed on a spine register under the fabric pins (``u_ingress.skid_flit[1915]``, 485.4 ps
 against 341.9 ps in u_link3), in the band whose routing failed; setup (-170.4 ps) and hold
-(-59.0 ps) failed at SS as in the finish step. The FF session had not finished when this
-record was written.
+(-59.0 ps) failed at SS as in the finish step. At FF the tap spread read 2.5 ps (14.2 ps on the
+twelfth run), the flat skew 106.2 ps on the same register, and hold -74.8 ps.
 
 What is open
 ------------

@@ -64,7 +64,7 @@ from a clean checkout of one commit.
 | port skew at the top's port registers | 44.4 ps | passes at every corner | runs/tx_twelfth_run.rst (sign-off clocks) |
 | clock pin slew | 60 ps | passes | runs/tx_twelfth_run.rst (sign-off clocks) |
 | flat timing over both levels | no negative slack | setup +5.1 ps at SS; hold +19.3 ps at SS and +1.6 ps at FF, both modes, boundary nets read whole | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | twelfth run 20.0 ps at SS (fails), 14.2 ps at FF; thirteenth run (spine branch folded, timing missed) 1.4 ps at SS | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | twelfth run 20.0 ps at SS (fails), 14.2 ps at FF; thirteenth run (spine branch folded, timing missed) 1.4 ps at SS, 2.5 ps at FF | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (`make check-flat-timing`) |
 | insertion delay | at most 595 ps | 423.2 ps at SS | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
 | flat skew over both levels | at most 100 ps | 62.5 ps at SS, 55.1 ps at FF | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
 | hold buffers | under 10% of cell area | 5.91% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
