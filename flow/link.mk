@@ -145,7 +145,8 @@ link-run-abstract:
 
 link-views: link-abstract
 
-# the routed layout picture in runs/ is written by this target
+# the routed partition's picture in runs/, drawn from the database so that the SRAMs, whose
+# GDS cells are empty, show with their outlines, and the pins with their nets
 link-picture: link-finish
-	klayout -zz -rd gds=$(LINK_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd picture=runs/d2d_link_layout.png -rd width=800 -rd height=656 -r flow/common/layout_picture.py
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(LINK_RESULTS)/6_final.odb IMAGE_RESOLUTION=0.12 IMAGE_PORT_NETS=1 IMAGE_MACROS=1 \
+		IMAGE_FILE=runs/d2d_link_layout.png openroad -gui -no_splash -exit flow/common/layout_image.tcl

@@ -110,10 +110,10 @@ Weaknesses found while writing the interface's outcomes, documented there and le
 frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
 in that cycle is dropped; on `rst_n`, `phyN_lane_active` falls one cycle before the lanes go to
 zero; and a `RETURN` write in the cycle its return sequence starts runs a second sequence.
-`make link-picture` still draws the partition's GDS in KLayout, where the SRAMs have no layout;
-runs/d2d_link_layout.png was drawn from the database with `flow/common/layout_image.tcl`
-(`IMAGE_PORT_NETS=1 IMAGE_MACROS=1 IMAGE_RESOLUTION=0.12`), and the target follows with the
-next change to the partition's flow, whose stamps include `flow/link.mk`.
+`make link-picture` draws runs/d2d_link_layout.png from the partition's database with
+`flow/common/layout_image.tcl` (signal port nets and the SRAM outlines shown), as the picture in
+runs/ was drawn; `flow/link.mk` is among the partition's stamped inputs, so this change rebuilds
+the partition once.
 
 Flat timing before the twelfth run read each partition copy's SPEF beside the top's, so a net
 crossing a partition's edge kept the top's wires only; its hold misses from the scan inputs
