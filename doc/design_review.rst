@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by
-working concrete cases through it. Every fault below was shown by a failing
-case, and the plan was changed before the RTL was written. A second round of
-cases, read from the plan after the first fixes, follows in the same form.
-Each row names the bench run, model check or flow run that fails if the fault
-returns. Bench runs are the plusargs of the top-level testbench
-(``+test=NAME``), and model checks are the Murphi models run by ``make model``.
+The specification was reviewed before design work against the product
+requirements alone, by working concrete cases through it. Every fault below was
+shown by a failing case, and the specification was changed before the RTL was
+written. A second round of cases, read from the specification after the first
+fixes, follows in the same form. Each row names the bench run, model check or
+flow run that fails if the fault returns. Bench runs are named by the plusarg
+that selects them in the top-level testbench (``+test=NAME``), and model checks
+are the Murphi models run by ``make model``.
 
 First round
 -----------
@@ -22,7 +23,7 @@ First round
      - fix
      - test or run
    * - R1
-     - All four streams at full width with a 4-entry FIFO: each credit comes back 5 cycles after its grant, so a link carries 4 flits in 5 and the bridge 3,200 per 1,000 cycles.
+     - All four streams run at full width with a 4-entry FIFO. Each credit comes back 5 cycles after its grant, so a link carries 4 flits in 5 cycles and the bridge 3,200 flits per 1,000 cycles.
      - serious
      - The credit loop is counted as 5 registers and ``FIFO_DEPTH`` is 6, which leaves room for one added stage.
      - ``workload`` prints ``tx_flits_per_kcycle`` against the 3,990 minimum. ``make test-depth`` runs the workload at depth 4 and requires the rate to fall near 3,200.
@@ -32,39 +33,39 @@ First round
      - The FIFO entries are the flit port's register and stand within 25 um of the pins. No extra input register is added.
      - The placed partition's density map and the flit-port paths at placement, checked by the partition's floorplan script.
    * - R3
-     - Frames 20 to 39 open, frame 20 corrupted: the far end naks 19, which lies outside the window, so nothing replays until the timer fires. A nak of 4095 at start-up is lost alike.
+     - Frames 20 to 39 are open and frame 20 is corrupted. The far end naks 19, which lies outside the window, so nothing replays until the timer fires. A nak of 4095 at start-up is lost in the same way.
      - serious
-     - An ack or nak is accepted from the oldest open frame minus one through the newest sent. A repeated nak for a replay in its round trip is ignored.
+     - An ack or nak is accepted from the oldest open frame minus one through the newest sent. A repeated nak for a replay still within its round trip is ignored.
      - ``nak`` (nak at the base minus one, nak of 4095 after start-up, repeated nak during a replay) and the link protocol model.
    * - R4
-     - Link 0 held while links 1 to 3 take three bridge numbers a cycle: after 1,366 cycles a new flit aliases a held one.
+     - Link 0 is held while links 1 to 3 take three bridge sequence numbers a cycle. After 1,366 cycles a new flit aliases a held one.
      - serious
      - Each partition reports its oldest bridge sequence and nothing is granted 1,016 or more past the oldest. Fewer than 4 usable lanes is a bridge fault.
-     - ``fail`` (a link held past the window, the others must stop; a link below 4 lanes).
+     - ``fail`` (a link held past the window, where the others must stop, and a link below 4 lanes).
    * - R5
-     - A lane that drops for 20 cycles every 300 restarts the drain each time and the link never resumes. The return command ended at 8 lanes.
+     - A lane that drops for 20 cycles every 300 cycles restarts the drain each time, and the link never resumes. The return command ended at 8 lanes.
      - serious
-     - A sticky lost-lane mask, cleared only by the return command. The deadline counts from the first report, and the return command selects 16 lanes when all are good.
+     - A sticky lost-lane mask is kept, and only the return command clears it. The deadline counts from the first report, and the return command selects 16 lanes when all are good.
      - ``loss`` (flapping lane, return to 16 lanes).
    * - R6
-     - A lane dies at full width: frames on the old table fail CRC again on every replay, so the drain always times out.
+     - A lane dies at full width. Frames on the old table fail CRC again on every replay, so the drain always times out.
      - serious
      - On a report the framer takes no new flit and no replay is sent on the old table. A nak or timer expiry ends the drain.
      - ``loss`` (lane dying hard at full width) and the link protocol model.
    * - R7
-     - ``rst_n`` pulsed alone: link sequences restart at 0 while the far end still expects 1,001, so every frame fails CRC.
+     - ``rst_n`` is pulsed alone. Link sequences restart at 0 while the far end still expects 1,001, so every frame fails CRC.
      - serious
      - After reset each link sends link-restart markers until one is acked with 4095, and data follows only after that ack.
      - ``resets`` (``rst_n`` alone in mid-traffic with the far end keeping its state until the restart marker).
    * - R8
-     - Five SRAMs at 2 mW each in a 114 x 21.6 um row: with one point per bump the top's drop reaches about 2.9%.
+     - Five SRAMs at 2 mW each sit in a 114 x 21.6 um row. With one point per bump the top's drop reaches about 2.9%.
      - serious
      - A bump row over each SRAM row, and each bump given to sign-off as its pad footprint on the M9 straps.
      - ``signoff`` ir at the top, and the sum of partition and top drop per rail by the project's own script.
    * - C1
      - One slow link without credit holds every deficit round open.
      - none
-     - A round ends when no link that holds a credit has deficit left, ` and a deficit is capped at twice its quantum.
+     - A round ends when no link that holds a credit has deficit left, and a deficit is capped at twice its quantum.
      - ``latency`` (one link at 8 lanes beside three at full width).
 
 Second round
@@ -80,17 +81,17 @@ Second round
      - fix
      - test or run
    * - S1
-     - Round trips of 20 and 60 cycles at restart: link 0 delivers bridge sequence 0, then link 3's later restart markers reset the far end's reorder point and flit 0 is awaited forever.
+     - Round trips of 20 and 60 cycles at restart. Link 0 delivers bridge sequence 0, then link 3's later restart markers reset the far end's reorder point, and flit 0 is awaited forever.
      - serious
      - No flit is granted until every live link has ended its restart and the longest measured round trip has then passed.
      - ``resets`` (unequal round trips at restart) and the link protocol model.
    * - S2
-     - One lost ack: the timer replay repeats frames the far end has, which fail CRC there and draw a nak, so every replay causes the next and the link runs at half rate.
+     - One ack is lost. The timer replay repeats frames that the far end already has. These fail CRC there and draw a nak, so every replay causes the next and the link runs at half rate.
      - serious
      - Every replay begins with a replay-start marker that carries its first link sequence, and the far end discards repeats without a nak.
      - ``nak`` (lost ack) and the link protocol model.
    * - S3
-     - A lane of the new 8-lane table fails during the replay: the table is already written and the lane cannot fall again.
+     - A lane of the new 8-lane table fails during the replay. The table is already written, and the lane cannot fall again.
      - serious
      - A loss of a lane in the current table is a new report at any time after the rewrite, and the replay stops at a frame boundary.
      - ``loss`` (lane lost during the replay on the new table).
@@ -132,12 +133,12 @@ is kept in its model as a switch, and ``make model`` requires it to fail.
      - After reset a link sends idles and ignores acks and naks for ``REPLAY_LIMIT`` cycles before its first restart marker, and only an ack of 4095 ends the restart.
      - link protocol model variant 6, and ``resets`` (stale ack of 4095 after ``rst_n``).
    * - M2
-     - Frame 0 sent, a timer replay from 0, a bad idle draws nak 0, which names the newest frame and stops the replay with nothing sent, so the far end never leaves its run of bad frames.
+     - Frame 0 is sent and a timer replay starts from 0. A bad idle draws nak 0, which names the newest frame and stops the replay with nothing sent, so the far end never leaves its run of bad frames.
      - serious
      - Every replay, an empty one included, begins with a replay-start marker carrying its first or the next sequence.
      - link protocol model variant 7, and ``nak`` (nak of the newest frame).
    * - M3
-     - A nak taken in the cycle that frame 0 is chosen for output: with the replay's end fixed at the nak, frame 0 leaves ahead of the marker and is not replayed.
+     - A nak is taken in the cycle that frame 0 is chosen for output. With the replay's end fixed at the nak, frame 0 leaves ahead of the marker and is not replayed.
      - serious
      - The replay runs up to the next sequence number at each read.
      - retry pipeline model variant 1, and ``nak`` (repeated naks in mid-replay).
@@ -160,19 +161,25 @@ Found in layout runs
      - fix
      - test or run
    * - L1
-     - The fabric valid inputs arrive 400 ps into the cycle and passed the skid's accept, entry choice and flit order logic before the steering selects' registers: 12 cells, 61.6 ps short at SS on the top's seventh run.
+     - The fabric valid inputs arrive 400 ps into the cycle and passed through the skid's accept, entry choice and flit order logic before reaching the registers of the steering selects. On the top's seventh run this path was 12 cells deep and 61.6 ps short at SS.
      - serious
-     - The steering selects are decoded for the held front entry and for the accepted flits apart; fabric valid only chooses between the two decodes. No register or output changes.
-     - ``make ingress-equiv`` (sequential equivalence with the first freeze's ingress, and a planted fault that must fail); the top's sign-off bench, mutants and setup check.
+     - The steering selects are decoded separately for the held front entry and for the accepted flits, and fabric valid only chooses between the two decodes. No register or output changes.
+     - ``make ingress-equiv`` (sequential equivalence with the first freeze's ingress, and a planted fault that must fail), and the top's sign-off bench, mutants and setup check.
 
 Checked and found sound
 -----------------------
 
-The first round also worked through these and found no fault: the 8-cycle
-latency count, the 320-bit frame and its CRC coverage of the implicit link
-sequence, one write port for the retry store, the quanta at 16, 8 and 4 lanes,
-the 21 scan chains, the register-port handshake under a reset of either side,
-the die and SRAM row sizes, the fabric pin count over a 64 um spine, the
-24.5 um on each side of the keep-out, equal H-tree branches after the detour,
-an insertion delay of about 450 to 490 ps, and hold buffers near 5% of cell
-area.
+The first round also worked through these points and found no fault:
+
+- the 8-cycle latency count,
+- the 320-bit frame and its CRC coverage of the implicit link sequence,
+- one write port for the retry store,
+- the quanta at 16, 8 and 4 lanes,
+- the 21 scan chains,
+- the register-port handshake under a reset of either side,
+- the die and SRAM row sizes,
+- the fabric pin count over a 64 um spine,
+- the 24.5 um on each side of the keep-out,
+- equal H-tree branches after the detour,
+- an insertion delay of about 450 to 490 ps,
+- hold buffers near 5% of cell area.

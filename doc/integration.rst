@@ -103,8 +103,8 @@ the rails like a chessboard, so each rail has a bump every 40 um along a row.
 There are 10 rows, at y = 9 to 189 um, and 15 columns, the first at x = 10.04 um
 with a pitch of 20.07 um. The rows at y = 89 and 189 um lie over the SRAM rows
 of the lower and upper partitions. Each bump is modelled in sign-off as its 16 um
-pad footprint on the M9 straps of its rail, three points on every strap under
-the pad.
+pad footprint on the M9 straps of its rail, with three points on every strap
+under the pad.
 
 .. table:: Supply grid of the top
 
@@ -119,10 +119,11 @@ the pad.
    M1, M2 0.018 um   cell rails
    ====== ========== ====================================================================
 
-Each partition's supply pins are its own M5 straps, 0.12 um wide in pairs
-every 5.4 um, the full height of the partition. The top joins them to M8 where they
-cross, with via stacks of at most six cut rows to keep their M6 pads under the
-deck's width limit (M6.W.2). The SRAMs are fed through the partition's M4 and M5.
+Each partition's supply pins are its M5 straps. They are 0.12 um wide, stand in
+pairs every 5.4 um and run the full height of the partition. The top joins them
+to M8 where they cross. The via stacks there have at most six cut rows to keep
+their M6 pads under the deck's width limit (M6.W.2). The SRAMs are fed through
+the partition's M4 and M5.
 
 The 3% static drop per rail is shared out as 1% inside a partition and 2% in the
 top, with 2 mW for each SRAM. The figures count from the bumps, so any drop in
@@ -133,35 +134,36 @@ the chip's package and bumps comes on top.
    ================================ ====== ================================ ==============================
    level                            limit  drop                             run
    ================================ ====== ================================ ==============================
-   partition, sign-off              1%     0.43%                            runs/d2d_link_sixth_pass.rst
-   top, sign-off                    2%     VDD passes, VSS 2.42% (open)     runs/tx_twelfth_run.rst
-   top, partitions' power map       2%     VDD 1.422%, VSS 1.526%           runs/tx_twelfth_run.rst
-   partition and top summed         3%     VDD 2.232%, VSS 2.852%           runs/tx_twelfth_run.rst
+   partition, sign-off              1%     0.43%                            Partition sixth pass
+   top, sign-off                    2%     VDD passes, VSS 2.42% (open)     Top twelfth run
+   top, partitions' power map       2%     VDD 1.422%, VSS 1.526%           Top twelfth run
+   partition and top summed         3%     VDD 2.232%, VSS 2.852%           Top twelfth run
    ================================ ====== ================================ ==============================
 
 Sign-off gives a partition's whole current to one node in the middle of each of
-its supply straps, which reads the VSS drop of the top too high. The top's own
+its supply straps, and this reads the top's VSS drop too high. The top's own
 drop check instead draws each partition's current where its cells and SRAMs lie.
-The top's sign-off reported 188.71 mW and the partition's 39.378 mW on the same
-run.
+On the same run the top's sign-off reported 188.71 mW and the partition's
+sign-off 39.378 mW.
 
 Clocks
 ------
 
 ``clk_core`` enters at the middle of the bottom edge. A scripted H-tree on M6 and
-M7 (0.096 um wide, three times the minimum, at double spacing) carries it up the
-axis, around the fuse keep-out and to the die centre. From there a bar reaches
-both sides of the spine and vertical branches reach four taps, one at each
-partition's ``clk_core`` pin in the middle of its inner edge. A fifth branch of
-the same depth feeds the spine's own tree. The chip drives one ``BUFx16f_ASAP7_75t_L``
-placed in the first row above the pin.
+M7 carries it up the axis, around the fuse keep-out and to the die centre. Its
+wires are 0.096 um wide, three times the minimum, at double spacing. From the
+centre a bar reaches both sides of the spine and vertical branches reach four
+taps, one at each partition's ``clk_core`` pin in the middle of its inner edge.
+A fifth branch of the same depth feeds the spine's own tree. The chip's clock
+drives one ``BUFx16f_ASAP7_75t_L``, which is placed in the first row above the
+pin.
 
 Port budgets count from the mean arrival of the clock at the block's own
 registers, so the chip's clock at the logic that talks to the block must be
 balanced to that mean and not to the ``clk_core`` pin. The SRAM clock pins are
 fed about 50 ps ahead of the flip-flops on purpose and are left out of the skew.
 
-.. table:: Clock figures of the flat design, func mode (runs/tx_twelfth_run.rst)
+.. table:: Clock figures of the flat design, func mode (Top twelfth run)
 
    ================================= ====== ========== ========== ======
    quantity                          limit  SS         FF         status
@@ -189,10 +191,10 @@ Edges below are counted from the first rising edge of the domain's clock that
 samples the reset pin low (edge 1), and on release from the first edge that
 samples it high.
 
-A reset of ``clk_core`` alone passes through a port register and one register
-per unit, so the spine's units take their reset values at edge 3 and the
-partitions, which register it twice more, at edge 5. On release the spine's
-units run from edge 3 and the partitions from edge 5.
+A reset of ``clk_core`` alone passes through a port register and then one
+register in each unit, so the spine's units take their reset values at edge 3.
+The partitions register it twice more and take their reset values at edge 5.
+On release the spine's units run from edge 3 and the partitions from edge 5.
 
 .. table:: Ports during ``rst_n`` alone
 
@@ -239,8 +241,8 @@ Scan
 Every flip-flop is on one of 21 chains, and chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is high, every clock
 gate is open, and both clocks run at 100 MHz. ``scan_en`` must be low in
-functional mode. Chains are stitched by location after placement, never mix
-clocks and never end on a synchronizer's first stage. A chain can invert, and
+functional mode. Chains are stitched by location after placement. No chain
+mixes clocks or ends on a synchronizer's first stage. A chain can invert, and
 its parity follows from the netlist.
 
 .. table:: Scan chains
@@ -260,9 +262,9 @@ Port budgets
 
 A budget is the part of the period taken outside the block, counted from the
 mean arrival of the reference clock at the block's registers. Minimum delays are
-0 on every port. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver, and
-outputs into 4 fF, except the PHY outputs into 2 fF. Setup uncertainty is 27 ps
-and hold uncertainty 8 ps, with 5% on-chip variation.
+0 on every port. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs
+are timed into 4 fF, except the PHY outputs, which are timed into 2 fF. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation.
 
 .. table:: Port budgets of ``d2d_tx`` in func mode
 
@@ -292,18 +294,22 @@ specification, section Timing budgets.
 Estimates
 ---------
 
-The retry-store SRAM ``fakeram7_128x64`` has no layout in the kit, only an empty
-GDS cell, and only a typical timing view. The block's GDS therefore holds 20
-empty SRAM cells, whose interiors neither DRC nor LVS could check, and the chip
-must supply a macro of the same outline and pins. The following rest on the SRAM
-model or on the partition's abstract and are estimates:
+The retry-store SRAM ``fakeram7_128x64`` has no layout in the kit. The kit
+gives only an empty GDS cell and a typical timing view. The block's GDS
+therefore holds 20 empty SRAM cells, whose interiors neither DRC nor LVS could
+check, and the chip must supply a macro of the same outline and pins. The
+following figures rest on the SRAM model or on the partition's abstract and are
+estimates:
 
-- every timing figure of a path through an SRAM, at every corner (the
-  partition's constraints derate the typical view by 10% for that reason),
+- every timing figure of a path through an SRAM, at every corner,
 - every power and drop figure, which takes 2 mW for each SRAM,
 - the top's sign-off timing and drop, which read the partition through its LEF
-  abstract and Liberty views (the flat timing reads both netlists with their
-  parasitics instead, but still the typical SRAM view).
+  abstract and Liberty views.
+
+Because the SRAM timing rests on the typical view alone, the partition's
+constraints derate that view by 10%. The flat timing reads both netlists with
+their parasitics instead of the abstract, but it still uses the typical SRAM
+view.
 
 Hand-off views
 --------------

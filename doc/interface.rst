@@ -84,7 +84,8 @@ Registers
 Registers lie in the ``clk_core`` domain and reset with ``rst_n``. Unmapped
 addresses read zero, and writes to them or to read-only fields are ignored.
 Counters saturate at their largest value. No register clears on read, and the
-counters clear only with ``rst_n``.
+counters clear only with ``rst_n``. A read returns a 32-bit value sampled in
+one ``clk_core`` cycle.
 
 .. table:: Register map
 
@@ -116,10 +117,11 @@ counters clear only with ``rst_n``.
 A write of 1 to ``RETURN`` bit ``N`` sets it, and a write of 0 leaves it. The
 bit clears when link ``N``'s return sequence starts, or in the next cycle if the
 link has failed. A sequence starts with the lane-loss report or the return
-command, and ``DRAIN_LIMIT`` is taken then. Bit 12 of ``STATUS`` stays set after
-a link failure, although ``fab_ready`` is then low. ``LINK_STATE`` of a
-failed link keeps its last width code. The width code is 0 for 16 lanes, 1 for
-8 and 2 for 4. A read returns a 32-bit value sampled in one ``clk_core`` cycle.
+command, and ``DRAIN_LIMIT`` is sampled at that point.
+
+The width code is 0 for 16 lanes, 1 for 8 and 2 for 4. The ``LINK_STATE`` of a
+failed link keeps its last width code. Bit 12 of ``STATUS`` stays set after a
+link failure, although ``fab_ready`` is then low.
 
 Requests that meet
 ------------------
@@ -245,7 +247,7 @@ spine are registered in the spine and again at the partition's pins.
    ``ack_type``            in    1     0 ack, 1 nak
    ``ack_seq``             in    12    its sequence
    ``ctl_hold``            in    1     lane-loss or return sequence in progress
-   ``ctl_load``            in    1     one-cycle pulse: take the new stripe table
+   ``ctl_load``            in    1     one-cycle pulse to take the new stripe table
    ``ctl_lane_sel``        in    64    for physical lane ``p``, bits ``4p+3:4p`` name its logical lane
    ``ctl_lane_active``     in    16    physical lane ``p`` carries a logical lane
    ``ctl_width``           in    2     width code of the new table
@@ -257,8 +259,8 @@ spine are registered in the spine and again at the partition's pins.
    ``sts_drained``         out   1     the drain may end
    ``sts_restarted``       out   1     the link has ended its restart
    ``sts_rtt``             out   12    measured round trip in cycles
-   ``sts_drop``            out   1     one-cycle pulse: an ack or nak was dropped
-   ``sts_replay``          out   1     one-cycle pulse: a replay started
+   ``sts_drop``            out   1     one-cycle pulse when an ack or nak is dropped
+   ``sts_replay``          out   1     one-cycle pulse when a replay starts
    ``sts_lost``            out   8     flits discarded since ``ctl_fail`` rose
    ``phy_lane``            out   320   lane ``j`` at ``20j+19:20j``
    ``phy_lane_active``     out   16    lane ``j`` carries data
@@ -269,18 +271,18 @@ The partition is written for ``FIFO_DEPTH`` entries and the spine's credit
 counters start at the same number. The spine never sends a flit without a
 credit. While ``ctl_fail`` is high, arriving flits are discarded and counted.
 
-``ctl_hold`` high stops the framer taking new flits and starting replays. A
-replay in progress stops at the next frame boundary. ``sts_drained`` is high
-while ``ctl_hold`` is high and either the window is empty or a nak or a
-replay-timer expiry has been seen since ``ctl_hold`` rose.
+While ``ctl_hold`` is high, the framer takes no new flits and starts no
+replays. A replay in progress stops at the next frame boundary.
+``sts_drained`` is high while ``ctl_hold`` is high and either the window is
+empty or a nak or a replay-timer expiry has been seen since ``ctl_hold`` rose.
 
 On ``ctl_load`` the partition takes the table and width, and applies them at
 the next frame boundary once nothing has been chosen for output. The first load
-after reset starts the restart: idle frames for ``REPLAY_LIMIT`` cycles, then
-link-restart markers until an ack of 4095. A load during that quiet time sends
-one idle frame and does not restart the count. Every load after the quiet time
-is followed by a stripe-change marker and a replay, which is the replay-start
-marker alone when the window is empty. New flits are taken after that, once
+after reset starts the restart. The link sends idle frames for ``REPLAY_LIMIT``
+cycles, then link-restart markers until an ack of 4095. A load during that quiet
+time sends one idle frame and does not restart the count. Every load after the
+quiet time is followed by a stripe-change marker and a replay, which is the
+replay-start marker alone when the window is empty. New flits are taken after that, once
 ``ctl_hold`` is low. An empty replay counts as a replay started.
 
 ``sts_oldest_bseq`` comes from the oldest open frame of the window, or the FIFO

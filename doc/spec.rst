@@ -476,6 +476,17 @@ buses to the lower partitions pass on either side of it.
 
 Partitions route M1 to M5 and the top M1 to M7. M8 and M9 carry power.
 
+The band under the fabric pins is laid out on its own terms. The 1,096 fabric pins stand on
+the top edge over the spine, 62 um wide, on M5 and M7 in turn. Each input has a port buffer
+next to its pin, a BUFx4f where its loads lie more than 20 um away and a BUFx2 otherwise. The
+fabric inputs' hold budget counts from the registers' mean clock arrival (section Timing
+budgets), so the clock tree step adds hold buffers to most of them, next to the registers.
+Global placement may fill only 75% of the sites in the spine's top 24 um, about half the band
+at the placement density of 0.68, and the rest is left to those hold buffers and to the
+repairs. Nets with many loads in the band, multiplexer selects that reach up to about 90
+AO21 and NOR2 inputs, are driven by buffer trees (BUFx5 to BUFx10 at their leaves) that the
+placement repair builds with 25% slew and 20% capacitance margin.
+
 .. table:: Main sizes
 
    ======================================= ============================================================
