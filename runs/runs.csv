@@ -45,3 +45,5 @@ tx_twelfth_first,d2d_tx,finish (incremental global route after the hook's repair
 tx_twelfth_run,d2d_tx,sign-off (second attempt; fresh global route after the hook's repairs),5.1,0,6.5,0,1 router marker,7095,runs/tx_twelfth_run.rst
 tx_thirteenth_first,d2d_tx,global route (folded spine branch; M8 every 2 um; keep-out row gap; BUFx4f port buffers; slew rounds after the fresh route: GRT-0116 in the first round),,,,6 gcells,,,runs/tx_thirteenth_run.rst
 tx_thirteenth_run,d2d_tx,finish (second attempt; slew round allowed congestion; not signed off),-170.4,-4861.4,-74.8,0,0 router markers,,runs/tx_thirteenth_run.rst
+tx_fourteenth_trial_a,d2d_tx,finish (band under the fabric pins at 75% of its sites over 24 um; from the thirteenth run's floorplan at 7 threads; not stamped),22.2,0,0.6,0,0 router markers,,runs/tx_fourteenth_run.rst
+tx_fourteenth_trial_b,d2d_tx,global route (band at 65% over 32 um; stopped in the hook's repairs),,,,0,,,runs/tx_fourteenth_run.rst

@@ -18,113 +18,94 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off.** The figures come from the top's twelfth run (runs/tx_twelfth_run.rst,
-second attempt, flow of commit `c3011f7` with the finish step run by hand after the route stage),
-on the partition rebuilt from the RTL with views written without driving cells (SIGNOFF PASS).
-The top's sign-off passes slack (setup +5.1 ps at SS, hold +6.5 ps at FF), clocks, levels, LVS,
-DRC in its sampled windows and the netlist checks; it fails on one router marker and is open on
-slews at the spine's port edge (40 pins at SS, 36 at FF, up to 0.4027 ns against 0.32) and on the
-VSS drop (2.42%, a row whose reason begins with `tool:`). Flat timing, read with both levels'
-parasitics joined at the partitions' edges, passes setup and hold in both modes at SS and FF; its
-clock figures fail on the tap arrival spread at SS (20.0 ps against 15). Rows below that name
-an earlier run were not measured again on the twelfth. The misses stand in `signoff/pending`.
-
-The thirteenth run (runs/tx_thirteenth_run.rst) carried fixes for the tap spread (the spine's
-H-tree branch folded to a partition branch's length), the VSS drop (M8 straps every 2 um, with
-each partition row's supply pin middle halfway between the rails), the router marker (rows
-stop 1 um short of the fuse keep-out) and the port-edge slews (wider fabric input buffers, and
-slew repaired again after the fresh global route). Its route stage missed timing (setup
--170.4 ps at SS, hold -74.8 ps at FF after the finish step, 152 slew pins), so it was not
-signed off; the repeated slew repair made the band under the fabric pins worse and has been
-taken out of the flow. The other three fixes stay in the flow of this commit and have not yet
-been measured on a signed design. No release has been made: `make signoff` has not been run
-from a clean checkout of one commit.
+**Not signed off, and not released.** The figures come from the fourteenth run
+(runs/tx_fourteenth_run.rst): `make signoff` from a fresh clone of commit `62c972d` with an
+empty build folder, which rebuilt both levels from the RTL, signed them off and ran the
+project's checks. The partition `d2d_link` says SIGNOFF PASS. The top `d2d_tx` says SIGNOFF
+FAIL on one item: at FF, 19 pins are over the 0.32 ns slew limit by at most 4.1 ps, all loads of
+one BUFx10 with 143 loads (a synchronous reset at the spine's foot). Every other sign-off item
+and every project check passes on that run, among them flat timing in both modes at SS and FF,
+the tap arrival spread (3.2 ps at SS, 1.8 ps at FF), scan shift through all 25 chains and the
+four-state reset check. The flow of this commit adds a fanout limit for that net (below), which
+has not yet been through a clean `make signoff`. No `v1.0` tag has been made, since the release
+asks for SIGNOFF PASS at both levels.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | bench run `workload`, sign-off bench check at both levels |
-| fabric flit to first lane bit | at most 11 cycles | 8 | bench run `latency`, sign-off bench check |
+| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | sign-off bench check at both levels, fourteenth run |
+| fabric flit to first lane bit | at most 11 cycles | 8 | sign-off bench check, fourteenth run |
 | credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall | 3,200 | `make test-depth` |
-| mutants, top | 26 of 30, 14 of 20 control | pass | runs/tx_twelfth_run.rst (sign-off) |
-| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | runs/d2d_link_sixth_pass.rst (sign-off) |
-| line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sign-off coverage at both levels |
-| partition cells | plan 23,000, ceiling 46,000 | 23,450 at synthesis | runs/d2d_link_sixth_pass.rst |
-| top's own cells (spine, port buffers) | plan 44,000, ceiling 88,000 | 43,211 at synthesis | runs/tx_twelfth_run.rst |
-| partition utilization with SRAMs | 53% | 52.6% at the floorplan (114.48 x 93.96 um), 56.2% routed | runs/d2d_link_sixth_pass.rst (`make check-physical-figures`) |
-| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | runs/tx_twelfth_run.rst (partition rebuilt; sign-off SIGNOFF PASS) |
-| partition slews | at most 0.32 ns | none over at any corner | runs/d2d_link_route_eco.rst (sign-off) |
-| partition routing | no violation | 0 router markers after the route repair (`link-eco`) | runs/d2d_link_route_eco.rst (sign-off) |
-| partition DRC and LVS | clean | DRC clean in 36 sampled windows; LVS passes | runs/d2d_link_route_eco.rst (sign-off) |
-| partition static IR drop | 1% | 0.43% | runs/d2d_link_sixth_pass.rst (sign-off) |
-| top setup and hold slack | not negative | setup +5.1 ps at SS, hold +6.5 ps at FF, both modes | runs/tx_twelfth_run.rst (sign-off) |
-| top routing | no violation | twelfth run 1 router marker (M2 spacing of net7505 to the keep-out); thirteenth run none | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (sign-off routing item) |
-| top DRC and LVS | clean | clean in its sampled windows; LVS passes | runs/tx_twelfth_run.rst (sign-off) |
-| top slews | at most 0.32 ns | 40 pins over at SS (0.3851 ns), 34 at TT, 36 at FF (0.4027 ns), at the spine's port edge | runs/tx_twelfth_run.rst (sign-off) |
-| top static IR drop | 2% | twelfth run 1.53% VDD, 2.42% VSS; thirteenth run (new M8 grid, timing missed) 1.93% VDD, 1.95% VSS; own check on the twelfth with the partitions' power map 1.42% VDD, 1.53% VSS | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (sign-off ir item, `make check-top-drop`) |
-| port skew at the top's port registers | 44.4 ps | passes at every corner | runs/tx_twelfth_run.rst (sign-off clocks) |
-| clock pin slew | 60 ps | passes | runs/tx_twelfth_run.rst (sign-off clocks) |
-| flat timing over both levels | no negative slack | setup +5.1 ps at SS; hold +19.3 ps at SS and +1.6 ps at FF, both modes, boundary nets read whole | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | twelfth run 20.0 ps at SS (fails), 14.2 ps at FF; thirteenth run (spine branch folded, timing missed) 1.4 ps at SS, 2.5 ps at FF | runs/tx_twelfth_run.rst, runs/tx_thirteenth_run.rst (`make check-flat-timing`) |
-| insertion delay | at most 595 ps | 423.2 ps at SS | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
-| flat skew over both levels | at most 100 ps | 62.5 ps at SS, 55.1 ps at FF | runs/tx_twelfth_run.rst (`make check-flat-timing`) |
-| hold buffers | under 10% of cell area | 5.91% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 15.97% over both levels | runs/tx_twelfth_run.rst (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.72 um | runs/tx_twelfth_run.rst (`make check-physical-figures`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | runs/tx_twelfth_run.rst (`make scan-shift`) |
-| static IR drop, partition plus top | 3% per rail | 2.23% VDD, 2.85% VSS with sign-off's figures | runs/tx_twelfth_run.rst (`make check-physical-figures`) |
+| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | fourteenth run (sign-off) |
+| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | fourteenth run (sign-off) |
+| line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | fourteenth run (sign-off) |
+| partition cells | plan 23,000, ceiling 46,000 | 23,445 at synthesis | fourteenth run (sign-off) |
+| top's own cells (spine, port buffers) | plan 44,000, ceiling 88,000 | 43,207 at synthesis | fourteenth run (sign-off) |
+| die area | partition 10,757 um2, top 60,803 um2 | 10,756.5 um2, 60,802.1 um2 | fourteenth run (sign-off goals) |
+| partition utilization with SRAMs | 53% | 52.60% at the floorplan, 56.2% routed | fourteenth run (`make check-physical-figures`) |
+| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | fourteenth run (sign-off) |
+| top setup and hold slack | not negative | setup +22.2 ps at SS, hold +0.6 ps at FF, both modes | fourteenth run (sign-off) |
+| slews | at most 0.32 ns | partition none over; top none over at SS and TT, **19 pins over at FF (0.3241 ns)** | fourteenth run (sign-off) |
+| routing | no violation | 0 router markers at both levels | fourteenth run (sign-off) |
+| DRC and LVS | clean | DRC clean in the sampled windows, LVS passes, both levels | fourteenth run (sign-off) |
+| static IR drop | partition 1%, top 2% | partition 0.43%; top 1.925% VDD, 1.946% VSS | fourteenth run (sign-off) |
+| port skew at the port registers | 44.4 ps | partition 24.5 ps, top 29.8 ps | fourteenth run (sign-off clocks) |
+| clock pin slew | 60 ps | partition 31.3 ps, top 45.4 ps | fourteenth run (sign-off clocks) |
+| flat timing over both levels | no negative slack | setup +22.2 ps at SS; hold +19.4 ps at SS and +0.6 ps at FF; both modes | runs/flat_timing_fourteenth.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | 3.2 ps at SS, 1.8 ps at FF | runs/flat_timing_fourteenth.rst |
+| insertion delay | at most 595 ps | 432.5 ps at SS | runs/flat_timing_fourteenth.rst |
+| flat skew over both levels | at most 100 ps | 60.4 ps at SS, 49.2 ps at FF | runs/flat_timing_fourteenth.rst |
+| hold buffers | under 10% of cell area | 5.84% over both levels | fourteenth run (`make check-cell-shares`) |
+| SLVT share of cells | at most 28% | 15.97% over both levels | fourteenth run (`make check-cell-shares`) |
+| channel between stacked partitions | at most 10 um | 9.720 um | fourteenth run (`make check-physical-figures`) |
+| static IR drop, partition plus top | 3% per rail | 2.350% VDD, 2.375% VSS | fourteenth run (`make check-physical-figures`) |
+| top drop with the partitions' power map | 2% | 1.291% VDD, 1.201% VSS | fourteenth run (`make check-top-drop`) |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | fourteenth run (`make scan-shift`) |
+| no unknown control output after reset | none | passes | fourteenth run (`make reset-x`) |
 
 Closed and open
 ---------------
 
-Closed: the specification, interface and review tables; the reference model and
-its 67 tests; the Murphi models of the link protocol and the retry pipeline
-(`make model`, outside CI); the RTL of both levels, frozen again after the ingress
-change of design review finding L1, which `make ingress-equiv` proves equivalent to the
-first freeze's ingress (Utiel-D2D transmit bridge specification, section RTL freeze); the
-testbench, whose runs pass in sign-off's bench check at both levels; the mutants and
-coverage at both levels; the four-state reset check (`scripts/check_reset_x.sh`); the
-project's own checks (flat timing and clock figures, cell shares, floorplan figures, the
-top's drop with the partitions' power map, scan shift simulation through all 21 chains),
-each seen to fail on a planted fault. The flat timing check's new rule on boundary-net
-parasitics has its planted fault in `make checks-selftest` (a partition SPEF without one port's
-net): it stops the check with 4 partly unannotated drivers, and the whole self-test on the
-twelfth run's databases said SELFTEST PASS. Closed by the runs of this table: the partition's
-sign-off (SIGNOFF PASS), the top on the partition's signed-off views, top setup and hold,
-the port skew, clock pin slew, the level verdict, partition slews, DRC in the sampled windows,
-insertion, flat skew, flat setup and hold, cell shares and the summed drop.
+Closed: the specification, interface and review tables; the reference model and its 67
+tests; the Murphi models of the link protocol and the retry pipeline (`make model`, outside
+CI); the RTL of both levels, frozen again after the ingress change of design review finding
+L1, which `make ingress-equiv` proves equivalent to the first freeze's ingress (Utiel-D2D
+transmit bridge specification, section RTL freeze); the testbench; mutants and coverage at
+both levels; the project's own checks, each seen to fail on a planted fault (`make
+checks-selftest`, `make scan-shift-selftest`). On the fourteenth run: the partition's sign-off
+(SIGNOFF PASS), and at the top every sign-off item but the slews at FF, and every project
+check. The four classes of the closure work stand as follows (twelfth run, then fourteenth):
 
-Open, each in `signoff/pending` with its figure:
+| class | twelfth run | fourteenth run |
+|---|---|---|
+| tap arrival spread | 20.0 ps at SS, 14.2 ps at FF | 3.2 ps, 1.8 ps (spine branch folded) |
+| slews at the spine's port edge | 40 pins at SS, 36 at FF | none (the band under the fabric pins has a placement density of its own) |
+| router marker at the fuse keep-out | 1 | 0 (rows stop 1 um short of the keep-out) |
+| VSS drop | 2.42% | 1.946% (M8 straps every 2 um, each partition row's pin middle between the rails) |
 
-- the top's slews at the spine's port edge: 40 pins at SS and 36 at FF, on nets that the
-  router detoured where the fabric ports' input buffers, hold buffers and ingress logic meet;
-- one router marker on the twelfth run (M2 spacing of net7505 to the fuse keep-out), and
-  the VSS drop of 2.42% there, where sign-off ties each partition's current to the middle of
-  its supply pins, 2 um from the nearest VSS M8 strap; with the flow's new rows and M8 grid the
-  thirteenth run routed with no marker and read 1.93% VDD and 1.95% VSS in sign-off's ir item,
-  so both rows left the pending list, but that run missed timing and was not signed off;
-- the tap arrival spread, 20.0 ps at SS against 15 ps on the twelfth run; with the spine's
-  branch folded, the thirteenth run read 1.4 ps at SS in flat timing, but its flat skew failed
-  (143.5 ps, a spine register under the fabric pins) along with its timing.
+Open, in `signoff/pending`:
+
+- the top's slews at FF: 19 pins on `net6982` (`u_spine.stripe_rst_n[1]` fanned out to 143
+  OA211x2 loads), up to 0.3241 ns. The resizer times the slow corner only, and those loads'
+  input capacitance is 19% higher at FF. A repair on the routed database cleared the slews but
+  made hold at FF negative (-2.57 ps), because the router also reworked clock nets, so it is
+  not in the flow. The flow now limits fanout to 100 before the placement repair; see the
+  fifteenth run's record for what that gave.
 
 Weaknesses found while writing the interface's outcomes, documented there and left in the
 frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
 in that cycle is dropped; on `rst_n`, `phyN_lane_active` falls one cycle before the lanes go to
 zero; and a `RETURN` write in the cycle its return sequence starts runs a second sequence.
-`make link-picture` draws runs/d2d_link_layout.png from the partition's database with
-`flow/common/layout_image.tcl` (signal port nets and the SRAM outlines shown), as the picture in
-runs/ was drawn; `flow/link.mk` is among the partition's stamped inputs, so this change rebuilds
-the partition once.
 
-Flat timing before the twelfth run read each partition copy's SPEF beside the top's, so a net
-crossing a partition's edge kept the top's wires only; its hold misses from the scan inputs
-into the partitions on the tenth and eleventh runs were read that way. It now reads one SPEF
-over both levels (`scripts/flat_spef.py`) and stops if any driver with loads is unannotated.
+Flat timing reads one SPEF over both levels (`scripts/flat_spef.py`) and stops if any driver
+with loads is unannotated. Before the twelfth run it read each partition copy's SPEF beside the
+top's, so a net crossing a partition's edge kept the top's wires only.
 
 The finish step repairs setup and slews by swapping cells to SLVT and hold by swapping them to
 slower flavours, which needs no routing. A routed-database repair that adds or resizes cells is
-not part of the flow: on the partition (runs/d2d_link_sixth_pass.rst) and on the top's twelfth
-run (runs/tx_twelfth_run.rst) the router, started on the repaired database, did not converge.
-The partition's route repair moves no cell: it routes 56 nets again with one M3 track beside an
+not part of the top's flow: on the partition (runs/d2d_link_sixth_pass.rst), on the top's
+twelfth run (runs/tx_twelfth_run.rst) and on the fourteenth run's trial the router, started on
+the repaired database, either did not converge or reworked nets it was not asked to touch. The
+partition's route repair moves no cell: it routes 56 nets again with one M3 track beside an
 SRAM pin edge obstructed while the router runs.
 
 Building
