@@ -47,3 +47,5 @@ tx_thirteenth_first,d2d_tx,global route (folded spine branch; M8 every 2 um; kee
 tx_thirteenth_run,d2d_tx,finish (second attempt; slew round allowed congestion; not signed off),-170.4,-4861.4,-74.8,0,0 router markers,,runs/tx_thirteenth_run.rst
 tx_fourteenth_trial_a,d2d_tx,finish (band under the fabric pins at 75% of its sites over 24 um; from the thirteenth run's floorplan at 7 threads; not stamped),22.2,0,0.6,0,0 router markers,,runs/tx_fourteenth_run.rst
 tx_fourteenth_trial_b,d2d_tx,global route (band at 65% over 32 um; stopped in the hook's repairs),,,,0,,,runs/tx_fourteenth_run.rst
+tx_fourteenth_run,d2d_tx,sign-off (make signoff from a fresh clone of 62c972d; SIGNOFF FAIL on FF slews only),22.2,0,0.6,0,0 router markers,7106,runs/tx_fourteenth_run.rst
+tx_fifteenth_run,d2d_tx,sign-off (fanout limit 100 at the placement repair; development build from global placement; SIGNOFF FAIL on port skew only),15.7,0,2.9,0,0 router markers,,runs/tx_fifteenth_run.rst

@@ -159,8 +159,14 @@ The flow now gives the design a fanout limit of 100 before the placement repair
 (``flow/d2d_tx/resize_pre.tcl``), which splits the two nets over 100 loads (143 and 111) into
 trees while the resizer still places freely. Its run is the fifteenth (runs/tx_fifteenth_run.rst).
 
-What went unchecked
--------------------
+Hand-off views and release bars
+-------------------------------
 
-``make handoff`` and ``signoff run --release`` are recorded with this run in the release
-record, where they were run.
+``make handoff`` in the same clone, after ``make signoff``, built every view of both levels
+from the run's databases in 13 min and passed its 28 read-back checks (netlists equal to the
+flow's, SPEF annotation, each SDC read back on the netlist and SPEF with sign-off's slacks,
+Liberty corners, GDS with the partition placed 4 times, LEF outlines and pins).
+
+``signoff run signoff/d2d_link.toml --release`` said SIGNOFF PASS (28 passed). The top's
+``--release`` run is given below. Since the top is not signed off, no release was made from
+this run and no tag was set.

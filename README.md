@@ -26,9 +26,16 @@ FAIL on one item: at FF, 19 pins are over the 0.32 ns slew limit by at most 4.1 
 one BUFx10 with 143 loads (a synchronous reset at the spine's foot). Every other sign-off item
 and every project check passes on that run, among them flat timing in both modes at SS and FF,
 the tap arrival spread (3.2 ps at SS, 1.8 ps at FF), scan shift through all 25 chains and the
-four-state reset check. The flow of this commit adds a fanout limit for that net (below), which
-has not yet been through a clean `make signoff`. No `v1.0` tag has been made, since the release
-asks for SIGNOFF PASS at both levels.
+four-state reset check. `make handoff` on that run built every view and passed its 28
+read-back checks. `signoff run --release` said SIGNOFF PASS for the partition and failed on the
+same slews for the top. No release has been made and no `v1.0` tag set, since the release asks
+for SIGNOFF PASS at both levels.
+
+The flow of this commit adds a fanout limit of 100 at the placement repair. Its run, the
+fifteenth (runs/tx_fifteenth_run.rst, a development build from global placement, not a clean
+`make signoff`), closed the slews at every corner but failed sign-off on the port skew: one skid
+register under the fabric pins took its clock 46.9 ps after the port registers' mean, against
+44.45 ps. Both misses stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -88,8 +95,11 @@ Open, in `signoff/pending`:
   OA211x2 loads), up to 0.3241 ns. The resizer times the slow corner only, and those loads'
   input capacitance is 19% higher at FF. A repair on the routed database cleared the slews but
   made hold at FF negative (-2.57 ps), because the router also reworked clock nets, so it is
-  not in the flow. The flow now limits fanout to 100 before the placement repair; see the
-  fifteenth run's record for what that gave.
+  not in the flow. The flow now limits fanout to 100 before the placement repair, which
+  cleared the slews on the fifteenth run;
+- the port skew on the fifteenth run: 46.9 ps at SS against 44.45 ps, one of 2,263 port
+  registers (`u_spine.u_ingress.skid_flit[1082]`); the fourteenth run read 29.8 ps. The spine's
+  clock balancing buffers early registers only, not late ones.
 
 Weaknesses found while writing the interface's outcomes, documented there and left in the
 frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
