@@ -170,3 +170,6 @@ Liberty corners, GDS with the partition placed 4 times, LEF outlines and pins).
 ``signoff run signoff/d2d_link.toml --release`` said SIGNOFF PASS (28 passed). The top's
 ``--release`` run is given below. Since the top is not signed off, no release was made from
 this run and no tag was set.
+
+The top's picture in the README (runs/d2d_tx_layout.png) was drawn from this run's final
+database with the command of ``make tx-picture``.
