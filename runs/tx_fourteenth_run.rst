@@ -167,9 +167,10 @@ from the run's databases in 13 min and passed its 28 read-back checks (netlists 
 flow's, SPEF annotation, each SDC read back on the netlist and SPEF with sign-off's slacks,
 Liberty corners, GDS with the partition placed 4 times, LEF outlines and pins).
 
-``signoff run signoff/d2d_link.toml --release`` said SIGNOFF PASS (28 passed). The top's
-``--release`` run is given below. Since the top is not signed off, no release was made from
-this run and no tag was set.
+``signoff run signoff/d2d_link.toml --release`` said SIGNOFF PASS (28 passed), and
+``signoff run signoff/d2d_tx.toml --release`` said SIGNOFF FAIL on the same slews at FF (29
+passed; failed: electrical). Since the top is not signed off, no release was made from this run
+and no tag was set.
 
 The top's picture in the README (runs/d2d_tx_layout.png) was drawn from this run's final
 database with the command of ``make tx-picture``.
