@@ -46,6 +46,75 @@ dict for {driver entries} $far {
 }
 estimate_parasitics -placement
 
+# late registers
+# The buffers above add a stage below the leaf. On the fifteenth run's tree three of them
+# brought their registers 34 to 55 ps after the spine's mean at the tree step (placement
+# wires), and routed, one of them, the fabric port register skid_flit[1082], stood 46.9 ps
+# after the mean, past the port-skew limit of 5% of the period. A buffer whose registers are
+# all more than SPINE_EARLY_MARGIN ps after the mean is moved one level up the tree, onto the
+# input net of the buffer that drove it, and kept there only if its registers then lie nearer
+# the mean. Registers that the move brings too early are delayed below.
+proc sink_deviation {pins mean} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach pin $pins {
+    if {![catch {arrival $pin slow} time] && abs($time - $mean) > abs($worst)} {
+      set worst [expr {$time - $mean}]
+    }
+  }
+  return $worst
+}
+set late_margin $::env(SPINE_EARLY_MARGIN)
+set spine_mean [mean_arrival [clock_sinks [get_nets clk_core_spine]]]
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set late {}
+  foreach pin [clock_sinks [get_nets clk_core_spine]] {
+    if {[catch {arrival $pin slow} time] || $time <= $spine_mean + $late_margin} continue
+    set driver [sink_driver $pin]
+    if {$driver ne ""} {
+      dict set late [get_full_name $driver] 1
+    }
+  }
+  set moved 0
+  foreach name [dict keys $late] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match htree_* $name]} continue
+    set sinks [clock_sinks [get_nets -of_objects [get_pins $name/Y]]]
+    set before [sink_deviation $sinks $spine_mean]
+    if {[llength [lmap pin $sinks {expr {[catch {arrival $pin slow} t] || $t > $spine_mean + $late_margin ? [continue] : $pin}}]]} {
+      puts [format "clock balance: %s has registers within %.0f ps of the mean, left in place" $name $late_margin]
+      continue
+    }
+    set input [$inst findITerm A]
+    set here [$input getNet]
+    set parent ""
+    foreach iterm [$here getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] || [string match htree_* [$parent getName]]} continue
+    set above [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    set after [sink_deviation $sinks $spine_mean]
+    if {abs($after) < abs($before)} {
+      puts [format "clock balance: round %d, %s moved from %s to %s, its registers from %+.1f to %+.1f ps of the mean of %.1f ps" \
+        $round $name [$here getName] [$above getName] $before $after $spine_mean]
+      incr moved
+    } else {
+      $input disconnect
+      $input connect $here
+      estimate_parasitics -placement
+      puts [format "clock balance: round %d, %s left on %s, since one level up its registers stood %+.1f ps from the mean, against %+.1f ps" \
+        $round $name [$here getName] $after $before]
+    }
+  }
+  if {!$moved} break
+}
+
 # early registers
 # On the tenth run's tree one level-5 buffer, clkbuf_5_29__f, drove registers straight and
 # brought them 45 ps before the spine's mean at the tree step (328 against 373 ps, SS,
