@@ -134,16 +134,16 @@ the chip's package and bumps comes on top.
    ================================ ====== ================================ ==============================
    level                            limit  drop                             run
    ================================ ====== ================================ ==============================
-   partition, sign-off              1%     0.43%                            Partition sixth pass
-   top, sign-off                    2%     VDD passes, VSS 2.42% (open)     Top twelfth run
-   top, partitions' power map       2%     VDD 1.422%, VSS 1.526%           Top twelfth run
-   partition and top summed         3%     VDD 2.232%, VSS 2.852%           Top twelfth run
+   partition, sign-off              1%     0.43%                            Top sixteenth run (release)
+   top, sign-off                    2%     VDD 1.925%, VSS 1.946%           Top sixteenth run (release)
+   top, partitions' power map       2%     VDD 1.291%, VSS 1.201%           Top sixteenth run (release)
+   partition and top summed         3%     VDD 2.350%, VSS 2.375%           Top sixteenth run (release)
    ================================ ====== ================================ ==============================
 
 Sign-off gives a partition's whole current to one node in the middle of each of
-its supply straps, and this reads the top's VSS drop too high. The top's own
+its supply straps, which reads the top's drop higher than the cells draw it. The top's own
 drop check instead draws each partition's current where its cells and SRAMs lie.
-On the same run the top's sign-off reported 188.71 mW and the partition's
+On the same run the top's sign-off reported 188.85 mW and the partition's
 sign-off 39.378 mW.
 
 Clocks
@@ -163,17 +163,19 @@ registers, so the chip's clock at the logic that talks to the block must be
 balanced to that mean and not to the ``clk_core`` pin. The SRAM clock pins are
 fed about 50 ps ahead of the flip-flops on purpose and are left out of the skew.
 
-.. table:: Clock figures of the flat design, func mode (Top twelfth run)
+.. table:: Clock figures of the flat design, func mode (Top sixteenth run, the release run)
 
    ================================= ====== ========== ========== ======
    quantity                          limit  SS         FF         status
    ================================= ====== ========== ========== ======
-   insertion, pin to latest register 595 ps 423.2 ps   not given  pass
-   flat skew over both levels        100 ps 62.5 ps    55.1 ps    pass
-   tap arrival spread                15 ps  20.0 ps    14.2 ps    open
+   insertion, pin to latest register 595 ps 428.4 ps   272.9 ps   pass
+   flat skew over both levels        100 ps 55.8 ps    47.5 ps    pass
+   tap arrival spread                15 ps  4.3 ps     2.5 ps     pass
    ================================= ====== ========== ========== ======
 
-These figures come from the top's twelfth run and will change with later runs.
+These figures come from the release run's flat timing (runs/flat_timing_sixteenth.rst).
+The mean clock arrival at the top's registers, which the port budgets count from,
+was 363.2 ps at SS and 221.6 ps at FF in that run's sign-off.
 The tap spread counts the wire inside each partition up to its first clock
 buffer.
 

@@ -49,3 +49,4 @@ tx_fourteenth_trial_a,d2d_tx,finish (band under the fabric pins at 75% of its si
 tx_fourteenth_trial_b,d2d_tx,global route (band at 65% over 32 um; stopped in the hook's repairs),,,,0,,,runs/tx_fourteenth_run.rst
 tx_fourteenth_run,d2d_tx,sign-off (make signoff from a fresh clone of 62c972d; SIGNOFF FAIL on FF slews only),22.2,0,0.6,0,0 router markers,7106,runs/tx_fourteenth_run.rst
 tx_fifteenth_run,d2d_tx,sign-off (fanout limit 100 at the placement repair; development build from global placement; SIGNOFF FAIL on port skew only),15.7,0,2.9,0,0 router markers,,runs/tx_fifteenth_run.rst
+tx_sixteenth_run,d2d_tx,sign-off and release run (late spine register buffers moved up the tree; make signoff from a fresh clone of 6ea7f2b; SIGNOFF PASS at both levels),15.0,0,2.5,0,0 router markers,7137,runs/tx_sixteenth_run.rst

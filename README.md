@@ -18,56 +18,50 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off, and not released.** The figures come from the fourteenth run
-(runs/tx_fourteenth_run.rst): `make signoff` from a fresh clone of commit `62c972d` with an
-empty build folder, which rebuilt both levels from the RTL, signed them off and ran the
-project's checks. The partition `d2d_link` says SIGNOFF PASS. The top `d2d_tx` says SIGNOFF
-FAIL on one item: at FF, 19 pins are over the 0.32 ns slew limit by at most 4.1 ps, all loads of
-one BUFx10 with 143 loads (a synchronous reset at the spine's foot). Every other sign-off item
-and every project check passes on that run, among them flat timing in both modes at SS and FF,
-the tap arrival spread (3.2 ps at SS, 1.8 ps at FF), scan shift through all 25 chains and the
-four-state reset check. `make handoff` on that run built every view and passed its 28
-read-back checks. `signoff run --release` said SIGNOFF PASS for the partition and failed on the
-same slews for the top. No release has been made and no `v1.0` tag set, since the release asks
-for SIGNOFF PASS at both levels.
-
-The flow of this commit adds a fanout limit of 100 at the placement repair. Its run, the
-fifteenth (runs/tx_fifteenth_run.rst, a development build from global placement, not a clean
-`make signoff`), closed the slews at every corner but failed sign-off on the port skew: one skid
-register under the fabric pins took its clock 46.9 ps after the port registers' mean, against
-44.45 ps. Both misses stand in `signoff/pending`.
+**Release 1.0: signed off at both levels.** The release commit is `505e1e5` (tag `v1.0`),
+and every figure below comes from its release run, the sixteenth
+(runs/tx_sixteenth_run.rst and runs/release_1_0.rst): `make signoff` from a fresh clone with
+an empty build folder rebuilt both levels from the RTL, signed them off and ran the project's
+checks. The partition `d2d_link` and the top `d2d_tx` both say SIGNOFF PASS, every project
+check passes, `make handoff` built every view and passed its read-back checks, and `signoff run
+--release` says SIGNOFF PASS at both levels. The clone was made at `6ea7f2b` and brought to
+`505e1e5` before the top's sign-off; that commit changes no flow file (it empties
+`signoff/pending`), as runs/tx_sixteenth_run.rst explains.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | sign-off bench check at both levels, fourteenth run |
-| fabric flit to first lane bit | at most 11 cycles | 8 | sign-off bench check, fourteenth run |
-| credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall | 3,200 | `make test-depth` |
-| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | fourteenth run (sign-off) |
-| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | fourteenth run (sign-off) |
-| line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | fourteenth run (sign-off) |
-| partition cells | plan 23,000, ceiling 46,000 | 23,445 at synthesis | fourteenth run (sign-off) |
-| top's own cells (spine, port buffers) | plan 44,000, ceiling 88,000 | 43,207 at synthesis | fourteenth run (sign-off) |
-| die area | partition 10,757 um2, top 60,803 um2 | 10,756.5 um2, 60,802.1 um2 | fourteenth run (sign-off goals) |
-| partition utilization with SRAMs | 53% | 52.60% at the floorplan, 56.2% routed | fourteenth run (`make check-physical-figures`) |
-| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | fourteenth run (sign-off) |
-| top setup and hold slack | not negative | setup +22.2 ps at SS, hold +0.6 ps at FF, both modes | fourteenth run (sign-off) |
-| slews | at most 0.32 ns | partition none over; top none over at SS and TT, **19 pins over at FF (0.3241 ns)** | fourteenth run (sign-off) |
-| routing | no violation | 0 router markers at both levels | fourteenth run (sign-off) |
-| DRC and LVS | clean | DRC clean in the sampled windows, LVS passes, both levels | fourteenth run (sign-off) |
-| static IR drop | partition 1%, top 2% | partition 0.43%; top 1.925% VDD, 1.946% VSS | fourteenth run (sign-off) |
-| port skew at the port registers | 44.4 ps | partition 24.5 ps, top 29.8 ps | fourteenth run (sign-off clocks) |
-| clock pin slew | 60 ps | partition 31.3 ps, top 45.4 ps | fourteenth run (sign-off clocks) |
-| flat timing over both levels | no negative slack | setup +22.2 ps at SS; hold +19.4 ps at SS and +0.6 ps at FF; both modes | runs/flat_timing_fourteenth.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 3.2 ps at SS, 1.8 ps at FF | runs/flat_timing_fourteenth.rst |
-| insertion delay | at most 595 ps | 432.5 ps at SS | runs/flat_timing_fourteenth.rst |
-| flat skew over both levels | at most 100 ps | 60.4 ps at SS, 49.2 ps at FF | runs/flat_timing_fourteenth.rst |
-| hold buffers | under 10% of cell area | 5.84% over both levels | fourteenth run (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 15.97% over both levels | fourteenth run (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.720 um | fourteenth run (`make check-physical-figures`) |
-| static IR drop, partition plus top | 3% per rail | 2.350% VDD, 2.375% VSS | fourteenth run (`make check-physical-figures`) |
-| top drop with the partitions' power map | 2% | 1.291% VDD, 1.201% VSS | fourteenth run (`make check-top-drop`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | fourteenth run (`make scan-shift`) |
-| no unknown control output after reset | none | passes | fourteenth run (`make reset-x`) |
+| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | sign-off bench check at both levels, sixteenth run |
+| fabric flit to first lane bit | at most 11 cycles | 8 | sign-off bench check, sixteenth run |
+| credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall to 3,200 | 3,200 | `make test-depth` in the release run's clone |
+| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sixteenth run (sign-off) |
+| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sixteenth run (sign-off) |
+| line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sixteenth run (sign-off) |
+| partition cells | plan 23,000, ceiling 46,000 | 23,445 at synthesis | sixteenth run (sign-off) |
+| top's own cells (spine, port buffers) | plan 44,000, ceiling 88,000 | 43,207 at synthesis | sixteenth run (sign-off) |
+| die area | partition 10,757 um2, top 60,803 um2 | 10,756.5 um2, 60,802.1 um2 | sixteenth run (sign-off goals) |
+| partition utilization with SRAMs | 53% | 52.60% at the floorplan, 56.2% routed | sixteenth run (`make check-physical-figures`) |
+| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | sixteenth run (sign-off) |
+| top setup and hold slack | not negative | setup +15.0 ps at SS, hold +2.5 ps at FF, both modes | sixteenth run (sign-off) |
+| slews | at most 0.32 ns | none over at SS, TT or FF at either level; top's worst 0.3159 ns at SS | sixteenth run (sign-off) |
+| routing | no violation | 0 router markers at both levels | sixteenth run (sign-off) |
+| DRC and LVS | clean | DRC clean in the sampled windows (131 of the top's 651), LVS passes, both levels | sixteenth run (sign-off) |
+| static IR drop | partition 1%, top 2% | partition 0.43%; top 1.925% VDD, 1.946% VSS | sixteenth run (sign-off) |
+| port skew at the port registers | 44.4 ps | partition 24.5 ps, top 16.6 ps | sixteenth run (sign-off clocks) |
+| clock pin slew | 60 ps | partition 31.3 ps, top 43.7 ps | sixteenth run (sign-off clocks) |
+| flat timing over both levels | no negative slack | setup +15.0 ps at SS; hold +18.7 ps at SS and +1.7 ps at FF; both modes | runs/flat_timing_sixteenth.rst (`make check-flat-timing`) |
+| tap arrival spread | at most 15 ps | 4.3 ps at SS, 2.5 ps at FF | runs/flat_timing_sixteenth.rst |
+| insertion delay | at most 595 ps | 428.4 ps at SS | runs/flat_timing_sixteenth.rst |
+| flat skew over both levels | at most 100 ps | 55.8 ps at SS, 47.5 ps at FF | runs/flat_timing_sixteenth.rst |
+| hold buffers | under 10% of cell area | 5.85% over both levels | sixteenth run (`make check-cell-shares`) |
+| SLVT share of cells | at most 28% | 15.95% over both levels | sixteenth run (`make check-cell-shares`) |
+| channel between stacked partitions | at most 10 um | 9.720 um | sixteenth run (`make check-physical-figures`) |
+| static IR drop, partition plus top | 3% per rail | 2.350% VDD, 2.375% VSS | sixteenth run (`make check-physical-figures`) |
+| top drop with the partitions' power map | 2% | 1.291% VDD, 1.201% VSS | sixteenth run (`make check-top-drop`) |
+| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | sixteenth run (`make scan-shift`) |
+| no unknown control output after reset | none | passes | sixteenth run (`make reset-x`) |
+
+`runs/signoff.csv` holds both levels' sign-off figures of this run, written by
+`scripts/signoff_figures.py`.
 
 Closed and open
 ---------------
@@ -78,28 +72,23 @@ CI); the RTL of both levels, frozen again after the ingress change of design rev
 L1, which `make ingress-equiv` proves equivalent to the first freeze's ingress (Utiel-D2D
 transmit bridge specification, section RTL freeze); the testbench; mutants and coverage at
 both levels; the project's own checks, each seen to fail on a planted fault (`make
-checks-selftest`, `make scan-shift-selftest`). On the fourteenth run: the partition's sign-off
-(SIGNOFF PASS), and at the top every sign-off item but the slews at FF, and every project
-check. The four classes of the closure work stand as follows (twelfth run, then fourteenth):
+checks-selftest`, `make scan-shift-selftest`); sign-off at both levels and every project
+check on the sixteenth run; the hand-off views. `signoff/pending` is empty. The classes of
+the closure work stand as follows:
 
-| class | twelfth run | fourteenth run |
+| class | twelfth run | sixteenth run |
 |---|---|---|
-| tap arrival spread | 20.0 ps at SS, 14.2 ps at FF | 3.2 ps, 1.8 ps (spine branch folded) |
-| slews at the spine's port edge | 40 pins at SS, 36 at FF | none (the band under the fabric pins has a placement density of its own) |
+| tap arrival spread | 20.0 ps at SS, 14.2 ps at FF | 4.3 ps, 2.5 ps (spine branch folded) |
+| slews | 40 pins at SS, 36 at FF at the spine's port edge | none at any corner (the band under the fabric pins has a placement density of its own; fanout limit of 100 before the placement repair) |
 | router marker at the fuse keep-out | 1 | 0 (rows stop 1 um short of the keep-out) |
 | VSS drop | 2.42% | 1.946% (M8 straps every 2 um, each partition row's pin middle between the rails) |
+| port skew at the top | 46.9 ps on the fifteenth run | 16.6 ps (late register buffers moved up the spine's tree) |
 
-Open, in `signoff/pending`:
-
-- the top's slews at FF: 19 pins on `net6982` (`u_spine.stripe_rst_n[1]` fanned out to 143
-  OA211x2 loads), up to 0.3241 ns. The resizer times the slow corner only, and those loads'
-  input capacitance is 19% higher at FF. A repair on the routed database cleared the slews but
-  made hold at FF negative (-2.57 ps), because the router also reworked clock nets, so it is
-  not in the flow. The flow now limits fanout to 100 before the placement repair, which
-  cleared the slews on the fifteenth run;
-- the port skew on the fifteenth run: 46.9 ps at SS against 44.45 ps, one of 2,263 port
-  registers (`u_spine.u_ingress.skid_flit[1082]`); the fourteenth run read 29.8 ps. The spine's
-  clock balancing buffers early registers only, not late ones.
+What the sign-off leaves out or estimates, as its notes say: DRC runs on a sample of windows
+(131 of the top's 651); the kit has no LVS deck, so LVS traces metal and vias to the cells'
+pins and extracts no device; the kit has no antenna rules; the SRAM has a typical timing view
+only and no layout; the top is timed with the partition's Liberty views, and flat timing over
+both levels is the project's own check (`make check-flat-timing`).
 
 Weaknesses found while writing the interface's outcomes, documented there and left in the
 frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
