@@ -73,8 +73,12 @@ L1, which `make ingress-equiv` proves equivalent to the first freeze's ingress (
 transmit bridge specification, section RTL freeze); the testbench; mutants and coverage at
 both levels; the project's own checks, each seen to fail on a planted fault (`make
 checks-selftest`, `make scan-shift-selftest`); sign-off at both levels and every project
-check on the sixteenth run; the hand-off views. `signoff/pending` is empty. The classes of
-the closure work stand as follows:
+check on the sixteenth run; the hand-off views; release 1.0.
+
+Open: no sign-off item and no project check; `signoff/pending` is empty. The limits of what
+sign-off checks and the three known weaknesses of the frozen RTL are listed below.
+
+The classes of the closure work stand as follows:
 
 | class | twelfth run | sixteenth run |
 |---|---|---|
