@@ -23,6 +23,12 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
+# cfg_rst_n into clk_core
+# The pin also reaches a two-stage synchronizer in clk_core, which holds off
+# register accesses while clk_cfg is in reset. Its first stage takes the level
+# at any time, so no clk_core path is timed from the pin.
+set_false_path -from [get_ports cfg_rst_n] -to [get_clocks clk_core]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

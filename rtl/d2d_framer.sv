@@ -27,7 +27,7 @@ module d2d_framer (
   output logic [1:0]   fold_phase,
   output logic [1:0]   fold_width,
   output logic         table_apply,
-  output logic         applied,
+  output logic         stripe_sent,
   output logic         restart_sent,
   output logic         claim_block
 );
@@ -39,6 +39,7 @@ module d2d_framer (
   localparam logic [1:0] KIND_REPLAY  = 2'd2;
 
   logic              advance;
+  logic              applied;
   logic [1:0]        phase;
   logic [1:0]        width;
   logic              load_pending;
@@ -84,13 +85,14 @@ module d2d_framer (
   // choice of the next frame
   assign usable = advance & !fail;
   assign pick_apply = load_pending & !engine_busy;
-  assign pick_restart = table_loaded & !quiet & !restarted & !pick_apply;
+  assign pick_restart = table_loaded & !quiet & !restarted & !pick_apply & !replay_busy;
   assign pick_data = !load & !load_pending & restarted & head_valid & !hold & !replay_busy & !window_full;
   assign send_replay = token_valid & token_frame;
 
   assign take = usable & pick_data;
   assign applied = usable & pick_apply;
-  assign restart_sent = usable & (pick_restart | (pick_apply & !quiet & !restarted));
+  assign stripe_sent = applied & !quiet;
+  assign restart_sent = usable & pick_restart;
   assign claim_block = load_pending | build_apply;
 
   // crc terms of the head and of every marker
@@ -133,10 +135,10 @@ module d2d_framer (
       if (token_valid) begin
         marker = {KIND_REPLAY, TYPE_MARKER, token_seq, 16'd0};
         aux = aux_replay;
-      end else if (pick_apply && restarted) begin
+      end else if (pick_apply && !quiet) begin
         marker = {KIND_STRIPE, TYPE_MARKER, 10'd0, load_width, load_active};
         aux = aux_stripe;
-      end else if (pick_restart || (pick_apply && !quiet)) begin
+      end else if (pick_restart) begin
         marker = {KIND_RESTART, TYPE_MARKER, 12'hFFF, 16'd0};
         aux = aux_restart;
       end else if (pick_data) begin

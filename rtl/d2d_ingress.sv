@@ -1,6 +1,7 @@
 module d2d_ingress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              enable,
   input  logic [3:0]        fab_valid,
   input  logic [1087:0]     fab_flit,
@@ -115,13 +116,21 @@ module d2d_ingress (
     skid_used_next = {1'b0, skid_busy[0]} + {1'b0, skid_busy[1]} + {1'b0, accept != 4'b0} - {1'b0, skid_retired[0]} - {1'b0, skid_retired[1]};
   end
 
+  // ready falls a cycle ahead of the unit's own reset, from the spine's port
+  // register, so that no flit is taken at the edge that clears the skid
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= enable && skid_used_next < 2'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
       skid_valid <= '0;
       skid_write_ptr <= 1'b0;
     end else begin
-      ready <= enable && skid_used_next < 2'd2;
       skid_valid <= skid_valid_next;
       skid_write_ptr <= skid_write_ptr ^ (accept != 4'b0);
     end

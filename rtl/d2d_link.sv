@@ -62,7 +62,7 @@ module d2d_link #(
   logic [1:0]            fold_phase;
   logic [1:0]            fold_width;
   logic                  table_apply;
-  logic                  applied;
+  logic                  stripe_sent;
   logic                  restart_sent;
   logic                  claim_block;
 
@@ -148,7 +148,7 @@ module d2d_link #(
     .fold_phase   (fold_phase),
     .fold_width   (fold_width),
     .table_apply  (table_apply),
-    .applied      (applied),
+    .stripe_sent  (stripe_sent),
     .restart_sent (restart_sent),
     .claim_block  (claim_block)
   );
@@ -174,7 +174,7 @@ module d2d_link #(
     .store_frame      (frame),
     .predecide        (predecide),
     .claim_block      (claim_block),
-    .applied          (applied),
+    .stripe_sent      (stripe_sent),
     .restart_sent     (restart_sent),
     .token_valid      (token_valid),
     .token_frame      (token_frame),

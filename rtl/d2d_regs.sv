@@ -58,6 +58,8 @@ module d2d_regs (
   logic [15:0]       hold_wdata;
 
   logic              req_seen;
+  logic              cfg_rst_seen_n;
+  logic              cfg_side_ready;
   logic              ack_level;
   logic              access_run;
   logic              access_capture;
@@ -130,14 +132,30 @@ module d2d_regs (
     .q   (ack_seen)
   );
 
+  // The request level and the held access are unreset until clk_cfg has run
+  // its own reset, so no access is taken while the cfg_rst_n pin is low. The
+  // extra register keeps the pin's release behind the request level's fall.
+  d2d_sync u_cfg_rst_sync (
+    .clk (clk_core),
+    .d   (cfg_rst_n),
+    .q   (cfg_rst_seen_n)
+  );
+
+  always_ff @(posedge clk_core) begin
+    cfg_side_ready <= cfg_rst_seen_n;
+  end
+
   // core side
-  assign access_capture = req_seen && !access_run && !ack_level;
+  assign access_capture = req_seen && !access_run && !ack_level && cfg_side_ready;
   assign write_strobe = access_run && access_we;
 
+  // An acknowledge that has begun to cross stays up through a reset until the
+  // request falls, so that the access is neither repeated nor its read data
+  // rewritten while clk_cfg samples them.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       access_run <= 1'b0;
-      ack_level <= 1'b0;
+      ack_level <= ack_level && req_seen;
     end else begin
       access_run <= access_capture;
       if (access_run) begin

@@ -19,7 +19,7 @@ module d2d_retry (
   input  logic [319:0] store_frame,
   input  logic         predecide,
   input  logic         claim_block,
-  input  logic         applied,
+  input  logic         stripe_sent,
   input  logic         restart_sent,
   output logic         token_valid,
   output logic         token_frame,
@@ -95,7 +95,6 @@ module d2d_retry (
   logic             hold_last;
   logic             hold_rise;
   logic             seen;
-  logic             post_apply;
   logic             request;
   logic [11:0]      request_first;
 
@@ -267,18 +266,16 @@ module d2d_retry (
   end
 
   // replay requests
-  assign post_apply = applied & restarted;
-
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       request <= 1'b0;
       request_first <= 12'd0;
     end else begin
-      request <= !fail & (nak_replay | timer_replay | post_apply | (request & !claim_taken & !hold_rise));
+      request <= !fail & (nak_replay | timer_replay | stripe_sent | (request & !claim_taken & !hold_rise));
       // a release while the request waits moves its start to the new base
-      if (nak_replay || (freed && (request || post_apply || timer_replay)))
+      if (nak_replay || (freed && (request || stripe_sent || timer_replay)))
         request_first <= ack2_next;
-      else if (post_apply || timer_replay)
+      else if (stripe_sent || timer_replay)
         request_first <= base_seq;
     end
   end

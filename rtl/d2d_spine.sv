@@ -54,6 +54,8 @@ module d2d_spine #(
   logic              ingress_rst_n;
   logic              sched_rst_n;
   logic              status_rst_n;
+  logic [1:0]        core_rst_delay_n;
+  logic              link_status_rst_n;
   logic              regs_rst_n;
   logic [3:0]        stripe_rst_n;
 
@@ -97,6 +99,18 @@ module d2d_spine #(
     regs_rst_n <= core_rst_port_n;
   end
 
+  // The partitions add two reset registers of their own, so after a reset of
+  // one or two cycles their outputs are still stale when the spine's copies
+  // release. Their status registers therefore stay in reset two cycles longer.
+  always_ff @(posedge clk_core) begin
+    core_rst_delay_n <= {core_rst_delay_n[0], core_rst_port_n};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    link_status_rst_n <= core_rst_port_n & core_rst_delay_n[0] & core_rst_delay_n[1];
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_reset
     (* keep *)
     always_ff @(posedge clk_core) begin
@@ -108,8 +122,15 @@ module d2d_spine #(
   // partition status registers
   always_ff @(posedge clk_core) begin
     if (!status_rst_n) begin
-      credit_q <= 4'b0;
       lane_good_q <= '0;
+    end else begin
+      lane_good_q <= link_sts_lane_good;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!link_status_rst_n) begin
+      credit_q <= 4'b0;
       oldest_valid_q <= 4'b0;
       oldest_bseq_q <= '0;
       drained_q <= 4'b0;
@@ -120,7 +141,6 @@ module d2d_spine #(
       lost_q <= '0;
     end else begin
       credit_q <= link_credit;
-      lane_good_q <= link_sts_lane_good;
       oldest_valid_q <= link_sts_oldest_valid;
       oldest_bseq_q <= link_sts_oldest_bseq;
       drained_q <= link_sts_drained;
@@ -135,16 +155,17 @@ module d2d_spine #(
   assign bridge_fault = link_ctl_fail != 4'b0;
 
   d2d_ingress u_ingress (
-    .clk       (clk_core),
-    .rst_n     (ingress_rst_n),
-    .enable    (bridge_open && !bridge_fault),
-    .fab_valid (fab_valid),
-    .fab_flit  (fab_flit),
-    .fab_ready (fab_ready),
-    .pop       (pop),
-    .present   (present),
-    .head_bseq (head_bseq),
-    .bank_flit (bank_flit)
+    .clk        (clk_core),
+    .rst_n      (ingress_rst_n),
+    .port_rst_n (core_rst_port_n),
+    .enable     (bridge_open && !bridge_fault),
+    .fab_valid  (fab_valid),
+    .fab_flit   (fab_flit),
+    .fab_ready  (fab_ready),
+    .pop        (pop),
+    .present    (present),
+    .head_bseq  (head_bseq),
+    .bank_flit  (bank_flit)
   );
 
   d2d_sched #(

@@ -34,13 +34,13 @@ reason = "scan flip-flops are swapped in after synthesis and the chains stitched
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spine.u_regs.req_level", "u_spine.u_regs.ack_level"]
-reason = "four-phase register port handshake: request level into clk_core, acknowledge level back into clk_cfg"
+from = ["u_spine.u_regs.req_level", "u_spine.u_regs.ack_level", "cfg_rst_n"]
+reason = "four-phase register port handshake: request level into clk_core, acknowledge level back into clk_cfg; the cfg_rst_n pin into clk_core, which takes no access while its copy is low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_regs.hold_addr", "u_spine.u_regs.hold_wdata", "u_spine.u_regs.hold_we", "u_spine.u_regs.read_hold"]
-reason = "address, write data and read data are held by the handshake and captured on the synchronised request or acknowledge"
+reason = "address, write data and read data are held by the handshake: clk_core captures them on the synchronised request only while its copy of cfg_rst_n is high, and clk_cfg on the synchronised acknowledge, which stays high through a clk_core reset until the request falls"
 
 [[allow]]
 what = "unread_input"
