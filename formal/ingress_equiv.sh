@@ -3,6 +3,8 @@
 # Sequential equivalence of rtl/d2d_ingress.sv with the ingress of the first RTL freeze
 # (commit 6398b13), whose steering selects were decoded after fab_valid had passed the skid
 # logic. Both versions hold the same registers, so Yosys proves it by induction over them.
+# The port reset input, which clears ready a cycle ahead of the unit's own reset, is held
+# high, because the first freeze's ingress has no such input.
 # A planted fault (the order of the second accepted flit counted from the wrong stream) must
 # fail, so that the proof is seen to fire.
 set -eu
@@ -11,7 +13,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/formal/ingress
 mkdir -p "$build"
 git -C "$root" show 6398b13:rtl/d2d_ingress.sv | sed 's/^module d2d_ingress/module gold_ingress/' > "$build/gold.sv"
-sed 's/^module d2d_ingress/module gate_ingress/' "$root/rtl/d2d_ingress.sv" > "$build/gate.sv"
+sed -e 's/^module d2d_ingress/module gate_ingress/' \
+  -e '/^  input  logic *port_rst_n,$/d' \
+  -e '0,/^);$/s//);\n\n  logic port_rst_n;\n  assign port_rst_n = 1'"'"'b1;/' \
+  "$root/rtl/d2d_ingress.sv" > "$build/gate.sv"
+if grep -q 'input.*port_rst_n' "$build/gate.sv" || ! grep -q "assign port_rst_n = 1'b1;" "$build/gate.sv"; then
+  echo "INGRESS EQUIV FAIL the port reset input could not be tied high"
+  exit 1
+fi
 sed 's/fill_order\[2\] = {1.b0, accept\[0\]} + {1.b0, accept\[1\]}/fill_order[2] = {1'"'"'b0, accept[0]} + {1'"'"'b0, accept[2]}/' \
   "$build/gate.sv" > "$build/fault.sv"
 if cmp -s "$build/gate.sv" "$build/fault.sv"; then
