@@ -19,7 +19,6 @@ foreach line [split $text "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     foreach source [split [string trim $sources]] {
       if {[regexp {^net:(.+)$} $source -> name]} {
-        set name [string map {\\ {}} $name]
         set net [$block findNet $name]
         if {$net eq "NULL"} {
           error "route eco: no net $name in the database"
