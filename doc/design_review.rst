@@ -84,7 +84,7 @@ Second round
      - Round trips of 20 and 60 cycles at restart. Link 0 delivers bridge sequence 0, then link 3's later restart markers reset the far end's reorder point, and flit 0 is awaited forever.
      - serious
      - No flit is granted until every live link has ended its restart and the longest measured round trip has then passed.
-     - ``resets`` (unequal round trips at restart) and the link protocol model.
+     - ``resets`` (unequal round trips at restart, also after a one-cycle ``rst_n``) and the link protocol model.
    * - S2
      - One ack is lost. The timer replay repeats frames that the far end already has. These fail CRC there and draw a nak, so every replay causes the next and the link runs at half rate.
      - serious
@@ -164,7 +164,48 @@ Found in layout runs
      - The fabric valid inputs arrive 400 ps into the cycle and passed through the skid's accept, entry choice and flit order logic before reaching the registers of the steering selects. On the top's seventh run this path was 12 cells deep and 61.6 ps short at SS.
      - serious
      - The steering selects are decoded separately for the held front entry and for the accepted flits, and fabric valid only chooses between the two decodes. No register or output changes.
-     - ``make ingress-equiv`` (sequential equivalence with the first freeze's ingress, and a planted fault that must fail), and the top's sign-off bench, mutants and setup check.
+     - ``make ingress-equiv`` (sequential equivalence with the first freeze's ingress, with the port reset input of finding P3 held high, and a planted fault that must fail), and the top's sign-off bench, mutants and setup check.
+
+Found at the ports
+------------------
+
+These were found by driving the top-level ports of the released design as the
+documents allow. Their repairs changed the RTL of both levels.
+
+.. list-table:: Findings at the ports
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - ``rst_n`` is low for one or two cycles with the bridge open. The spine's partition status registers leave reset before the partitions have taken their reset values, so the restart gate sees every link restarted with a round trip of 0, ``fab_ready`` rises at release edge 8, and a stale credit lets the spine send one flit more than the FIFO holds.
+     - serious
+     - The status registers take a reset copy that stays low two cycles longer than the spine's units, so they sample no partition output from before that partition's reset.
+     - ``resets`` (one- and two-cycle ``rst_n`` idle and in traffic with unequal round trips, then every window and FIFO filled).
+   * - P2
+     - A lane falls among the link-restart markers. The new table is applied with a link-restart marker and no stripe-change marker or replay, so the far end keeps its old frame alignment and never answers 4095.
+     - serious
+     - A table applied after the quiet time is always sent as a stripe-change marker followed by a replay, and link-restart markers pause while a replay is requested or under way.
+     - ``loss`` (lane lost during the restart).
+   * - P3
+     - Two streams present a flit every cycle when ``rst_n`` falls. ``fab_ready`` is high in the cycle before edge 3, so two flits are taken at the edge at which the ingress takes its reset values.
+     - moderate
+     - ``ready`` is also cleared from the spine's reset port register, a cycle ahead of the ingress's own reset.
+     - ``resets`` (two streams at full rate across ``rst_n`` of 3 and 12 cycles).
+   * - P4
+     - ``rst_n`` is released before ``clk_cfg`` has acted on ``cfg_rst_n``, or ``clk_cfg`` is stopped. ``clk_core`` carries out the unreset request level with the unreset held access as a write, so a register holds a value that nobody wrote.
+     - serious
+     - ``clk_core`` takes no access while its synchronised copy of the ``cfg_rst_n`` pin is low.
+     - ``resets`` (both resets across a write, ``rst_n`` released first) and ``make reset-x`` (the same order from an unknown state).
+   * - P5
+     - ``rst_n`` falls while an access's acknowledge crosses into ``clk_cfg``. The acknowledge level becomes a one-cycle pulse, so the access is carried out again after the reset, or its read data change while ``clk_cfg`` samples them.
+     - serious
+     - The acknowledge level stays high through a ``clk_core`` reset until the request falls.
+     - ``resets`` (a write and reads across ``rst_n``, at three phases of ``clk_cfg``).
 
 Checked and found sound
 -----------------------
@@ -176,7 +217,6 @@ The first round also worked through these points and found no fault:
 - one write port for the retry store,
 - the quanta at 16, 8 and 4 lanes,
 - the 21 scan chains,
-- the register-port handshake under a reset of either side,
 - the die and SRAM row sizes,
 - the fabric pin count over a 64 um spine,
 - the 24.5 um on each side of the keep-out,

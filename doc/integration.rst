@@ -113,7 +113,8 @@ under the pad.
    ====== ========== ====================================================================
    M9     1.6 um     vertical straps, each rail every 8 um (VDD at x = 6 + 8k um, VSS at
                      x = 10 + 8k um), the block's supply pins
-   M8     0.8 um     horizontal straps, each rail every 4 um
+   M8     0.5 um     horizontal straps alternating between the rails, each rail every
+                     1.994 um
    M5     0.12 um    spine strap pairs about 5.4 um apart, 1 um inside each spine edge,
                      and one pair in each 4 um strip
    M1, M2 0.018 um   cell rails
@@ -121,9 +122,9 @@ under the pad.
 
 Each partition's supply pins are its M5 straps. They are 0.12 um wide, stand in
 pairs every 5.4 um and run the full height of the partition. The top joins them
-to M8 where they cross. The via stacks there have at most six cut rows to keep
-their M6 pads under the deck's width limit (M6.W.2). The SRAMs are fed through
-the partition's M4 and M5.
+to M8 where they cross, through via stacks from M5 to M8 of at most three cut
+rows, so that M6 over the partitions keeps its free tracks. The SRAMs are fed
+through the partition's M4 and M5.
 
 The 3% static drop per rail is shared out as 1% inside a partition and 2% in the
 top, with 2 mW for each SRAM. The figures count from the bumps, so any drop in
@@ -188,23 +189,32 @@ Resets
 ------
 
 Each clock domain has its own synchronous, active-low reset, ``rst_n`` for
-``clk_core`` and ``cfg_rst_n`` for ``clk_cfg``. Either may be asserted alone.
-Edges below are counted from the first rising edge of the domain's clock that
-samples the reset pin low (edge 1), and on release from the first edge that
-samples it high.
+``clk_core`` and ``cfg_rst_n`` for ``clk_cfg``. Either may be asserted alone,
+and the two may end in either order. ``rst_n`` has the effect given below from
+one cycle low. ``clk_cfg`` must run for at least three cycles while
+``cfg_rst_n`` is low, as a synchronous reset needs. Edges below are counted from
+the first rising edge of the domain's clock that samples the reset pin low
+(edge 1), and on release from the first edge that samples it high (release
+edge 1).
 
 A reset of ``clk_core`` alone passes through a port register and then one
-register in each unit, so the spine's units take their reset values at edge 3.
-The partitions register it twice more and take their reset values at edge 5.
-On release the spine's units run from edge 3 and the partitions from edge 5.
+register in each unit. With ``rst_n`` low for L cycles, the spine's units take
+their reset values at edges 3 to L+2 and run from release edge 3. The partitions
+register it twice more, take their reset values at edges 5 to L+4 and run from
+release edge 5. The spine's registers of the partitions' credit and status
+outputs, apart from the lane-good levels, are held in reset two cycles longer
+than its units and also run from release edge 5, so they never sample a
+partition output from before that partition's reset. ``fab_ready`` is cleared
+from the port register, a cycle ahead of the ingress's own reset, so that no
+flit is taken into logic in reset.
 
 .. table:: Ports during ``rst_n`` alone
 
    ======================= =========================================== ============================================================
    ports                   entering reset                              after release
    ======================= =========================================== ============================================================
-   ``fab_ready``           low from edge 3. A flit transferred at      low until every live link has ended its restart and the
-                           edges 1 to 3 is discarded.                  longest round trip has passed
+   ``fab_ready``           low from edge 2. A flit transferred at      low until every live link has ended its restart and the
+                           edge 1 or 2 is discarded.                   longest round trip has passed
    ``phyN_lane_active``    zero from edge 5                            zero until the link's first stripe table is applied, at
                                                                        edge 41 when nothing fails
    ``phyN_lane``           frames continue to edge 5, zero from edge 6 zero while inactive, then idle frames for ``REPLAY_LIMIT``
@@ -213,8 +223,10 @@ On release the spine's units run from edge 3 and the partitions from edge 5.
    ``ack_valid``,          ignored from edge 3                         ignored until the link's first restart marker
    ``ack_type``,
    ``ack_seq``
-   register port           an access waits without ``cfg_ack``         the waiting access is carried out and acknowledged, after
-                                                                       the registers have taken their reset values
+   register port           an access already carried out is            a waiting access is carried out and acknowledged, after
+                           acknowledged once, with the ``cfg_rdata``   the registers have taken their reset values
+                           read before the reset. Any other access
+                           waits without ``cfg_ack``.
    ======================= =========================================== ============================================================
 
 Flits that have not left on the lanes when the partitions enter reset are lost,
@@ -233,9 +245,11 @@ before the reset is therefore undone by it, even when its ``cfg_ack`` follows.
    ======================= =========================================== ============================================================
 
 A reset of ``clk_cfg`` alone leaves traffic and the register file as they are.
-An access whose request had reached ``clk_core`` is carried out there but gets
-no ``cfg_ack``. A request still held when the reset ends is served again as a
-new access, even if it was acknowledged before the reset.
+``clk_core`` takes no access while its synchronised copy of ``cfg_rst_n`` is
+low. An access whose request reached ``clk_core`` before that copy fell is
+carried out there but gets no ``cfg_ack``, and any other access in progress is
+abandoned. A request still held when the reset ends is served again as a new
+access, even if it was acknowledged before the reset.
 
 Scan
 ----

@@ -67,16 +67,20 @@ An access takes about four ``clk_cfg`` cycles and two ``clk_core`` cycles plus
 the synchronizers. The port carries one access at a time, so two accesses never
 meet on a register.
 
-While ``clk_core`` logic is in reset, an access waits without ``cfg_ack``. It is
-carried out after the reset, on the registers' reset values, and then
-acknowledged. A write carried out just before the reset is undone by it, even
-when its ``cfg_ack`` follows. While ``clk_cfg`` logic is in reset the port
-ignores ``cfg_req`` and holds ``cfg_ack`` low and ``cfg_rdata`` at zero. An
-access whose request had already reached ``clk_core`` is carried out there
-without a ``cfg_ack``. A request that is still high when ``cfg_rst_n`` ends is
-served as a new access, even if it was acknowledged before the reset. The edges
-at which each reset acts on the ports are given in Utiel-D2D integration,
-section Resets.
+An access already carried out in ``clk_core`` when ``rst_n`` reaches the
+register unit is acknowledged once, and its ``cfg_rdata`` holds the value read
+before the reset. It is not repeated, and a write is undone by the reset even
+when its ``cfg_ack`` follows. Any other access waits without ``cfg_ack`` while
+``clk_core`` logic is in reset. It is carried out after the reset, on the
+registers' reset values, and then acknowledged.
+
+While ``clk_cfg`` logic is in reset the port ignores ``cfg_req`` and holds
+``cfg_ack`` low and ``cfg_rdata`` at zero. An access whose request reached
+``clk_core`` before the ``clk_core`` copy of ``cfg_rst_n`` fell is carried out
+there without a ``cfg_ack``, and any other access in progress is abandoned. A
+request that is still high when ``cfg_rst_n`` ends is served as a new access,
+even if it was acknowledged before the reset. The edges at which each reset
+acts on the ports are given in Utiel-D2D integration, section Resets.
 
 Registers
 ---------
@@ -110,7 +114,9 @@ one ``clk_core`` cycle.
    3:0      link ``N`` has failed
    7:4      link ``N`` is in a lane-loss or return sequence
    11:8     link ``N`` has ended its restart
-   12       the bridge is open for data, sticky until ``rst_n``
+   12       the bridge is open for data, set when the restart gate opens, also
+            when a link failed at reset and ``fab_ready`` therefore stays low.
+            Sticky until ``rst_n``
    13       bridge fault, sticky until ``rst_n``
    ======== ================================================================
 
@@ -177,7 +183,9 @@ counter, buffer or link, and say so where the design keeps them apart.
    ack or nak in the cycle that a data frame takes the next     both take effect. The new frame is not yet in the accepted range
    sequence number
    ack or nak while the window is empty                         accepted only for one below the next sequence number
-   ack or nak before the first restart marker after ``rst_n``   ignored, not counted
+   ack or nak before the first restart marker after ``rst_n``   ignored, not counted, when it is registered at the partition's
+                                                                pins before the edge at which the first link-restart marker
+                                                                enters the first framer stage. From that edge on it counts
    nak during the restart                                       dropped and counted
    ack or nak for a failed link                                 ignored, not counted
    nak and replay-timer expiry in one cycle                     one replay, from the nak's ``s+1``
@@ -188,8 +196,13 @@ counter, buffer or link, and say so where the design keeps them apart.
    ack that releases frames during a replay                     the replay still sends them, and the far end discards them
    nak during a replay, not ignored                             the replay stops at the next frame boundary, after the frames
                                                                 already read, and a new replay starts
-   nak whose ``s+1`` is the first frame of a replay still       its release applies, and no replay starts
-   within one round trip of its start
+   nak, accepted and not ignored, while a replay waits to start the replay's start moves to the nak's ``s+1``, and one replay
+                                                                runs
+   such a nak in the cycle that a replay starts                 a second replay follows, from the nak's ``s+1``
+   nak whose ``s+1`` is the first frame of a replay still       its release applies, and no replay starts. A replay starts when
+   within one round trip of its start                           the engine claims its slot, two cycles before its replay-start
+                                                                marker enters the first framer stage, and the round trip counts
+                                                                from that edge
    nak or timer expiry between ``ctl_load`` and the new         no replay of its own. The one replay after the stripe-change
    table's use                                                  marker starts at the oldest open frame
    frame write and replay read of the retry store               never in one cycle, since no flit is taken while a replay is
@@ -282,8 +295,10 @@ after reset starts the restart. The link sends idle frames for ``REPLAY_LIMIT``
 cycles, then link-restart markers until an ack of 4095. A load during that quiet
 time sends one idle frame and does not restart the count. Every load after the
 quiet time is followed by a stripe-change marker and a replay, which is the
-replay-start marker alone when the window is empty. New flits are taken after that, once
-``ctl_hold`` is low. An empty replay counts as a replay started.
+replay-start marker alone when the window is empty. During the restart the
+link-restart markers then resume until the ack of 4095. New flits are taken
+after that, once ``ctl_hold`` is low. An empty replay counts as a replay
+started.
 
 ``sts_oldest_bseq`` comes from the oldest open frame of the window, or the FIFO
 head when the window is empty. The spine takes it as a lower bound.

@@ -97,7 +97,8 @@ uses the ``i``-th usable physical lane in ascending order, where a usable lane
 is good and not marked lost. At 16 lanes the map is the identity. A physical
 lane that carries no logical lane drives zero, and its bit of
 ``phyN_lane_active`` is low. The lane outputs and the active mask change only
-at a frame boundary.
+at a frame boundary, except on ``rst_n``, where they follow Utiel-D2D
+integration, section Resets.
 
 Lane ``j`` of link ``N`` is ``phyN_lane[20j+19:20j]``. The right-hand PHYs
 are mirror images of the left-hand ones, so this order is the same on all four
@@ -145,9 +146,11 @@ it reaches ``REPLAY_LIMIT`` it starts a replay from the oldest open frame.
 
 The round trip is measured on one new data frame at a time: the counter starts
 when a frame is sent with no measurement running, and stops when an ack or nak
-releases that frame. A replay that resends the measured frame abandons the
-measurement. The count saturates at 4095. After reset the measured round trip
-is the time from the first restart marker to the ack that ends the restart.
+releases that frame. A frame sent in the cycle that a measurement stops is not
+measured, and the next frame sent is. A replay that resends the measured frame
+abandons the measurement. The count saturates at 4095. After reset the measured
+round trip is the time from the first link-restart marker to the ack that ends
+the restart, including any stripe-change marker and replay sent between them.
 
 Retry pipeline details
 ----------------------
@@ -160,12 +163,16 @@ the newest frame sent when each frame is read, so a frame sent in the same
 cycle as the nak that starts the replay can be sent twice, and the far end
 discards the repeat.
 
-An ack or nak takes effect three edges after it reaches the partition's pins:
-the pin register and two stages of compare and update. The round trip is
-counted from the edge at which a frame enters the first framer stage to that
-acceptance edge. The replay timer expires when its count reaches
-``REPLAY_LIMIT`` or more, and restarts on any release, on an empty window, on
-its own expiry and at every replay start.
+An ack or nak sampled at the top-level pins at edge E passes the spine's input
+register and the partition's pin register, then two stages of compare and
+update, and takes effect at edge E+4. The round trip is counted from the edge
+at which a frame enters the first framer stage to that acceptance edge. The
+replay timer expires when its count reaches ``REPLAY_LIMIT`` or more, and
+restarts on any release, on an empty window, on its own expiry and at every
+replay start. At full width a timer replay's replay-start marker enters the
+first framer stage ``REPLAY_LIMIT`` + 4 cycles after the frame that started the
+timer entered it, and ``REPLAY_LIMIT`` + 2 cycles after the previous
+replay-start marker when nothing has been released since.
 
 ``sts_oldest_bseq`` is taken from a table of 16 checkpoints, indexed by link
 sequence bits 7:4, that holds the bridge sequence of the first frame of each
@@ -204,18 +211,36 @@ credits left after the cycle's grants. The window bound is exact against the
 oldest bridge sequences that the partitions report, and a failed link is left
 out of it. The restart gate counts the longest round trip from two cycles after
 every live link reports its restart, since the round trip can settle a cycle
-after the restart flag.
+after the restart flag. ``fab_ready`` rises R + 5 edges after the edge that
+accepts the ack of 4095 ending the last live link's restart, where R is the
+longest measured round trip.
 
 Each re-stripe controller builds its table by a serial prefix count, one lane a
 cycle, so a rewrite takes 16 cycles. The first table after reset is built 16
 cycles after the controller leaves reset, when the partition's lane-good
-register has settled. ``sts_drained`` is ignored for 7 cycles after the hold
-rises, because the drain flag of an earlier sequence can still be on its way.
-``ctl_hold`` falls in the cycle of ``ctl_load``. ``LINK_LOST`` adds up the
+register has settled. A controller sees a lane-loss report three edges after
+the edge that samples the ``phyN_lane_good`` bit low. ``sts_drained`` is ignored
+for 7 cycles after the hold rises, because the drain flag of an earlier
+sequence can still be on its way. A drain that reaches its deadline ends
+``DRAIN_LIMIT`` + 1 cycles after the report, and ``ctl_load`` follows 17 cycles
+later. ``ctl_hold`` falls in the cycle of ``ctl_load``. ``LINK_LOST`` adds up the
 increases of the partition's 8-bit ``sts_lost``.
 
-The register port's address and data holding registers and its synchronizers
-have no reset, because the handshake qualifies every use of them.
+The spine's registers of the partitions' credit and status outputs, apart from
+the lane-good levels, take their reset from a register fed by the reset port
+register and two delay registers. They stay in reset two cycles longer than the
+spine's units, as the partitions register ``rst_n`` twice more, so that no
+partition output from before that partition's reset reaches the credit
+counters, the restart gate or the link counters, whatever the length of
+``rst_n``.
+
+The register port's held access (write flag, address and write data), its read
+data register, its synchronizers and the register behind the ``cfg_rst_n``
+synchronizer have no reset, and its request level holds no defined value until
+``clk_cfg`` has run its own reset. The handshake qualifies every use of them.
+``clk_core`` takes the held access only on the synchronised request and only
+while its copy of ``cfg_rst_n`` is high, and ``clk_cfg`` takes the read data
+only on the synchronised acknowledge.
 
 Link restart
 ------------
@@ -228,6 +253,13 @@ link-restart markers back to back until an ack with sequence 4095 arrives. A
 nak during the restart is dropped. The far end resets its expected link
 sequence and its bridge reorder point on each restart marker and answers 4095.
 Only then may data frames follow.
+
+A table applied during the quiet time is taken without a stripe-change marker
+or a replay. A table applied after the quiet time but before the restart has
+ended is announced, as at any other time, by a stripe-change marker and a
+replay, which is the replay-start marker alone because the window is empty. The
+link-restart markers then resume until the ack of 4095. No link-restart marker
+is sent while a replay is requested or under way.
 
 Because every restart marker resets the far end's bridge-wide reorder point, a
 marker still in flight on a slow link must not overtake data already delivered
@@ -247,8 +279,9 @@ The receive side is outside this design, but the protocol relies on it to:
   run only on a replay-start or link-restart marker,
 - discard, without a nak, the frames of a replay that it already holds, which
   it knows from the replay-start marker's sequence,
-- take frame alignment at a width change from the stripe-change marker, and
-  after any replay from its replay-start marker.
+- take frame alignment at a width change from the stripe-change marker, after
+  any replay from its replay-start marker, and from the link-restart markers
+  while it has none.
 
 Scheduling
 ----------
@@ -273,13 +306,16 @@ least 1, and each link takes at most one flit per cycle. Flits are granted
 strictly in bridge-sequence order: the oldest presented flit goes to the first
 eligible link at or after the link that follows the last one granted, the next
 flit to the next eligible link, and so on. A flit that finds no eligible link
-ends the cycle's grants.
+ends the cycle's grants. At 16, 16, 16 and 4 lanes with ``FIFO_DEPTH`` 6 the
+bridge carries 3.06 flits per cycle, against 3.25 on the lanes, because the
+ingress at times presents fewer flits than there are eligible links.
 
 A round ends when no link that holds a credit has deficit left. In that cycle
 every deficit is refilled to ``min(deficit + Q, 2Q)``, so rounds follow each
 other without a bubble and a link without credit never holds the others back.
 The loop from the deficit register through the grant back to the deficit
-register closes in one cycle.
+register closes in one cycle. When the bridge opens after reset, every live
+link's deficit is 16 and the first grant goes to link 0.
 
 The scheduler also grants nothing while the bridge is closed after reset (see
 Link restart), or while a granted flit would lie 1,016 or more past the oldest
@@ -347,8 +383,10 @@ With fewer than 4 usable lanes a link has failed. The bridge then lowers
 ``fab_ready`` on every stream, sets the sticky fault status, and lets the live
 links carry what the ingress already holds. The failed link's flits, in its
 FIFO and its window, are discarded and counted as lost, and the link sends idle
-frames. Recovery is by ``rst_n`` together with the receive side. A link that
-has fewer than 4 usable lanes when reset ends fails at once.
+frames on its last table. When every link has failed, the flits in the ingress
+are never sent and are counted in no ``LINK_LOST``. Recovery is by ``rst_n``
+together with the receive side. A link that has fewer than 4 usable lanes when
+reset ends fails at once, before it has a table, and keeps every lane inactive.
 
 Ingress and latency
 -------------------
@@ -376,7 +414,10 @@ bridge is closed after reset, and after a link failure.
    ==== =====================================================
 
 The first lane word of a flit's frame leaves 8 cycles after the edge that
-accepts it when nothing contends. The limit is 11 cycles.
+accepts it when nothing contends. The limit is 11 cycles. The table holds at
+full width. At W lanes a framer stage lasts one frame slot, so the first lane
+word leaves 2 + 16/W cycles after the frame enters the first framer stage (3, 4
+and 6 cycles at 16, 8 and 4 lanes).
 
 Resets and clocks
 -----------------
@@ -397,20 +438,31 @@ pin rises.
 
 A reset of ``clk_core`` alone (``rst_n``) clears the ingress, scheduler,
 re-stripe controllers, all four partitions and the core-side registers, which
-return to their reset values. Flits in flight are lost. ``fab_ready`` stays low
-until the links have restarted. A register access that is waiting is not
-acknowledged while ``clk_core`` logic is in reset, and completes after it.
+return to their reset values. Flits in flight are lost. ``fab_ready`` falls a
+cycle before the ingress takes its reset values, so that no flit is taken into
+logic in reset, and stays low until the links have restarted. A register access
+already carried out when the reset reaches the register unit is acknowledged
+once, with the read data from before the reset, and is not repeated. Any other
+access waits without an acknowledge while ``clk_core`` logic is in reset, and
+is carried out after it.
 
 A reset of ``clk_cfg`` alone (``cfg_rst_n``) clears the register port's own
 side. Traffic continues and the register file keeps its contents. An access in
-progress is abandoned without a ``cfg_ack``, and a write that has already
-crossed into ``clk_core`` takes effect. No access is started while ``clk_cfg``
-logic is in reset. A request held when the reset ends is served afterwards.
+progress gets no ``cfg_ack``. It is carried out if its request reached
+``clk_core`` before the ``clk_core`` copy of ``cfg_rst_n`` fell, and is
+otherwise abandoned. No access is started while ``clk_cfg`` logic is in reset.
+A request held when the reset ends is served afterwards.
 
 The register port crosses into ``clk_core`` by a four-phase handshake. The
 request level and the acknowledge level each pass through a two-stage
 synchronizer, and the address, write data and read data are held stable by the
-handshake while they are sampled in the other domain.
+handshake while they are sampled in the other domain. The ``cfg_rst_n`` pin
+reaches ``clk_core`` through a two-stage synchronizer and one more register, so
+that its copy there rises only after the request level's reset has crossed.
+During a reset of ``clk_core`` the acknowledge level stays high while the
+request level is still seen, so an access whose acknowledge has begun to cross
+is completed once and its read data do not change while ``clk_cfg`` samples
+them.
 
 Scan and clock gating
 ---------------------
