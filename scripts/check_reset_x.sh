@@ -10,5 +10,12 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 
 iverilog -g2012 -o "$build/reset_x" -s reset_x_tb "$cells" sim/fakeram7_128x64.sv $rtl \
   tests/cases/reset_x_tb.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
-vvp -n "$build/reset_x" | tee "$build/run.log" | tail -5
-grep -q "^RESET-X PASS" "$build/run.log"
+
+# both resets released together, then rst_n released first
+status=0
+for order in together core_first; do
+  vvp -n "$build/reset_x" "+order=$order" > "$build/$order.log"
+  tail -5 "$build/$order.log"
+  grep -q "^RESET-X PASS" "$build/$order.log" || status=1
+done
+exit $status

@@ -98,6 +98,7 @@ module d2d_tx_tb;
   // resets as the bench applied them
   int reset_fall_cycle;
   int reset_rise_cycle;
+  int reset_edge;
   bit outputs_valid;
 
   // fabric sources
@@ -209,6 +210,12 @@ module d2d_tx_tb;
   bit restart_acked [4];
   int restart_end [4];
 
+  // first fab_ready after a reset has closed the bridge
+  bit ready_watch;
+  int ready_rise;
+  bit ready_restarted;
+  realtime core_edge_ns;
+
   // latency probe
   bit probe_armed;
   bit probe_taken;
@@ -255,8 +262,6 @@ module d2d_tx_tb;
   // scoreboard
   function automatic void accept_flit(input int stream);
     int slot;
-    if (!rst_n && cycle - reset_fall_cycle > 4)
-      fail("reset", $sformatf("stream %0d transfer while clk_core logic is in reset", stream));
     for (int link = 0; link < 4; link++)
       if (!restart_acked[link] && !link_failed[link])
         fail("restart gate", $sformatf("stream %0d transfer before link %0d ended its restart", stream, link));
@@ -687,11 +692,21 @@ module d2d_tx_tb;
     bit taken [4];
     int slot;
     cycle++;
+    core_edge_ns = $realtime;
+    reset_edge = rst_n ? 0 : reset_edge + 1;
 
     // fabric transfers
     for (int stream = 0; stream < 4; stream++) begin
       taken[stream] = fab_valid[stream] && fab_ready[stream];
       if (taken[stream]) accept_flit(stream);
+    end
+    if (reset_edge >= 3 && (fab_valid & fab_ready) != 4'h0)
+      fail("reset", $sformatf("streams %b transferred at edge %0d of rst_n, where the ingress takes its reset values",
+                              fab_valid & fab_ready, reset_edge));
+    if (ready_watch && fab_ready != 4'h0) begin
+      ready_watch = 0;
+      ready_rise = cycle;
+      ready_restarted = restart_acked[0] && restart_acked[1] && restart_acked[2] && restart_acked[3];
     end
 
     // far ends
@@ -839,13 +854,17 @@ module d2d_tx_tb;
     cfg_in_core_reset = 0;
   end
 
+  // rst_n changes at falling edges, since a change made at a rising edge can be sampled at that edge or the next
   task automatic core_reset(input int length);
-    @(posedge clk_core);
+    @(negedge clk_core);
     rst_n <= 1'b0;
     reset_fall_cycle = cycle;
-    repeat (length) @(posedge clk_core);
+    repeat (length) @(negedge clk_core);
     rst_n <= 1'b1;
     reset_rise_cycle = cycle;
+
+    // the far end's new epoch starts once frames from before the reset have left the lanes at edge 6
+    if (length < 6) repeat (6 - length) @(negedge clk_core);
     next_bseq = 0;
     epoch_start = accept_count;
     reorder_arrivals = 0;
@@ -979,6 +998,7 @@ module d2d_tx_tb;
     random_state = 32'h2D2D_0001;
     reset_fall_cycle = 0;
     reset_rise_cycle = 0;
+    reset_edge = 0;
     outputs_valid = 0;
     cfg_in_core_reset = 0;
     accept_count = 0;
@@ -994,6 +1014,10 @@ module d2d_tx_tb;
     first_data_launch = -1;
     first_accept = -1;
     ack_flood = 0;
+    ready_watch = 0;
+    ready_rise = -1;
+    ready_restarted = 0;
+    core_edge_ns = 0.0;
     probe_armed = 0;
     probe_taken = 0;
     probe_done = 0;

@@ -414,7 +414,52 @@
     int lost_at;
     int realigned;
     int fresh;
+    int restarts;
+    int round_trip;
+    logic [31:0] value;
     run_limit = 16000;
+
+    // lane loss among the restart markers after power-up, long before the ack of 4095 returns
+    for (int link = 0; link < 4; link++) ack_delay[link] = 120;
+    cfg_write(ADDR_REPLAY_LIMIT, 32'd300);
+    waited = 0;
+    while (!rx_restarted[3] && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(10);
+    stripes[3] = rx_stripes[3];
+    replays = rx_replays[3];
+    kill_lanes(3, 16'h0004, 0);
+    wait_mask(3, 16'h01FB, 300, "re-stripe during the restart");
+    waited = 0;
+    while (rx_replays[3] == replays && waited < 100) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rx_stripes[3] != stripes[3] + 1 || rx_replays[3] != replays + 1)
+      fail("restart re-stripe", $sformatf("link 3 sent %0d stripe and %0d replay-start markers on its table of 8 lanes",
+                                          rx_stripes[3] - stripes[3], rx_replays[3] - replays));
+    restarts = rx_restarts[3];
+    waited = 0;
+    while (!restart_acked[3] && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rx_restarts[3] == restarts)
+      fail("restart re-stripe", "link 3 sent no restart marker after the replay-start marker on its new table");
+    wait_open();
+    round_trip = restart_end[3] - rx_first_marker[3];
+    read_link(ADDR_LINK_STATE, 3, value);
+    if (int'(value[31:20]) < round_trip || int'(value[31:20]) > round_trip + 16)
+      fail("round trip", $sformatf("link 3 measured %0d cycles, its restart took %0d at the port from the first marker",
+                                   value[31:20], round_trip));
+    expect_link_state(3, 16'h0004, 8, "lane 2 lost during the restart");
+    heal_lanes(3);
+    cfg_write(ADDR_RETURN, 32'h8);
+    wait_mask(3, 16'hFFFF, 1000, "return after the re-stripe during the restart");
+    cfg_write(ADDR_REPLAY_LIMIT, 32'd1024);
+
     for (int link = 0; link < 4; link++) ack_delay[link] = 8;
     wait_open();
     start_sources(192);
@@ -838,6 +883,82 @@
     expect_reg(ADDR_STATUS, 32'h0000_1F00, 32'hFFFF_FFFF, "STATUS at the end");
   endtask
 
+  // reopening after a reset
+  task automatic check_reopen(input string what);
+    logic [31:0] value;
+    int gate;
+    int longest;
+    int round_trip;
+    for (int k = 0; k < 8 && fab_ready != 4'h0; k++) @(posedge clk_core);
+    ready_rise = -1;
+    ready_watch = 1;
+    wait_cycles(200);
+    cfg_read(ADDR_STATUS, value);
+    if (value[12:8] != 5'h0) fail("restart gate", $sformatf("%s: STATUS reads %h in the quiet time", what, value));
+    wait_restarted(2000);
+    wait_open();
+    wait_cycles(1);
+    gate = 0;
+    longest = 0;
+    for (int link = 0; link < 4; link++) begin
+      round_trip = restart_end[link] - rx_first_marker[link];
+      if (restart_end[link] > gate) gate = restart_end[link];
+      if (round_trip > longest) longest = round_trip;
+    end
+    if (!ready_restarted || ready_rise < gate + longest)
+      fail("restart gate", $sformatf("%s: fab_ready rose %0d cycles after rst_n, the last restart ack left %0d cycles after it and the longest round trip is %0d",
+                                     what, ready_rise - reset_rise_cycle, gate - reset_rise_cycle, longest));
+  endtask
+
+  // returns at the rising clk_cfg edge ahead of the one that lies phase_ns after a rising clk_core edge, within 0.12 ns
+  task automatic align_request(input real phase_ns);
+    real target;
+    real offset;
+    target = phase_ns - $floor(phase_ns / period_ns) * period_ns;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      @(posedge clk_cfg);
+      offset = $realtime + 10.0 - core_edge_ns;
+      offset = offset - $floor(offset / period_ns) * period_ns;
+      if (offset > target - 0.12 && offset < target + 0.12) return;
+    end
+    fail("bench", $sformatf("no clk_cfg edge %.1f ns after a clk_core edge", phase_ns));
+  endtask
+
+  // the request is raised at a falling clk_cfg edge, so that the next rising edge is the first to sample it, and
+  // rst_n is sampled low from the low_edge-th rising clk_core edge after that one
+  task automatic access_across_reset(input logic write, input logic [31:0] wdata, input int low_edge, input int length,
+                                     output logic [31:0] rdata);
+    int waited;
+    @(negedge clk_cfg);
+    cfg_req <= 1'b1;
+    cfg_we <= write;
+    cfg_addr <= ADDR_REPLAY_LIMIT;
+    cfg_wdata <= wdata;
+    fork
+      begin
+        @(posedge clk_cfg);
+        repeat (low_edge - 1) @(posedge clk_core);
+        core_reset(length);
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+        end while (!cfg_ack && waited < 600);
+        rdata = cfg_rdata;
+        if (!cfg_ack) fail("register port", "no cfg_ack for an access across rst_n");
+        @(negedge clk_cfg);
+        cfg_req <= 1'b0;
+        waited = 0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+        end while (cfg_ack && waited < 600);
+      end
+    join
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int restarts;
@@ -850,8 +971,15 @@
     int waited;
     int quiet_time;
     int stale_at [3];
+    int ingress_reset [2];
+    int write_reset_edge [2];
+    real read_phase [3];
+    int offer_cycle;
     run_limit = 30000;
     stale_at = '{2, 12, 600};
+    ingress_reset = '{3, 12};
+    write_reset_edge = '{6, 7};
+    read_phase = '{0.4, 3.0, 6.4};
     for (int link = 0; link < 4; link++) ack_delay[link] = 10;
     wait_open();
     cfg_write(ADDR_REPLAY_LIMIT, 32'd777);
@@ -1004,6 +1132,113 @@
     wait_open();
     send_burst(16);
     wait_quiet(1000, "after the stale acks");
+
+    // two streams at full rate when rst_n falls
+    for (int link = 0; link < 4; link++) ack_delay[link] = 10;
+    foreach (ingress_reset[i]) begin
+      wait_open();
+      for (int stream = 0; stream < 2; stream++) begin
+        source_rate[stream] = 256;
+        source_period[stream] = 1;
+        source_left[stream] = -1;
+      end
+      wait_cycles(50);
+      core_reset(ingress_reset[i]);
+      stop_sources();
+    end
+    wait_open();
+    wait_quiet(1000, "streams across rst_n");
+
+    // write carried out just before rst_n
+    foreach (write_reset_edge[i]) begin
+      access_across_reset(1'b1, 32'd555, write_reset_edge[i], 8, value);
+      expect_reg(ADDR_REPLAY_LIMIT, 32'd1024, 32'hFFFF_FFFF,
+                 $sformatf("REPLAY_LIMIT written with rst_n sampled low from the %0dth clk_core edge after the request",
+                           write_reset_edge[i]));
+    end
+
+    // read across rst_n at three clk_cfg phases
+    foreach (read_phase[i]) begin
+      cfg_write(ADDR_REPLAY_LIMIT, 32'd555);
+      align_request(read_phase[i]);
+
+      // rst_n sampled low from the twelfth clk_core edge after the one read_phase ahead of the request's edge
+      access_across_reset(1'b0, 32'd0, 12 - int'($floor(read_phase[i] / period_ns)), 20, value);
+      if (value != 32'd555)
+        fail("register port", $sformatf("read of REPLAY_LIMIT across rst_n returned %0d, 555 was read before it (clk_cfg %.1f ns after clk_core)",
+                                        value, read_phase[i]));
+      expect_reg(ADDR_REPLAY_LIMIT, 32'd1024, 32'hFFFF_FFFF, "REPLAY_LIMIT after a read across rst_n");
+    end
+    wait_restarted(2000);
+
+    // both resets across a write, rst_n released first
+    fork
+      begin
+        @(negedge clk_cfg);
+        cfg_req <= 1'b1;
+        cfg_we <= 1'b1;
+        cfg_addr <= ADDR_REPLAY_LIMIT;
+        cfg_wdata <= 32'd300;
+        @(posedge clk_cfg);
+        #1 cfg_rst_n <= 1'b0;
+        @(negedge clk_cfg);
+        cfg_req <= 1'b0;
+        repeat (4) @(negedge clk_cfg);
+        cfg_rst_n <= 1'b1;
+        repeat (4) begin
+          @(posedge clk_cfg);
+          if (cfg_ack) fail("cfg reset", "cfg_ack for a write abandoned by cfg_rst_n");
+        end
+      end
+      begin
+        @(negedge clk_cfg);
+        repeat (2) @(posedge clk_core);
+        core_reset(8);
+      end
+    join
+    expect_reg(ADDR_REPLAY_LIMIT, 32'd1024, 32'hFFFF_FFFF, "REPLAY_LIMIT after both resets across a write");
+    waited = 0;
+    while (!(rx_restarted[0] && rx_restarted[1] && rx_restarted[2] && rx_restarted[3]) && waited < 1500) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int link = 0; link < 4; link++) begin
+      quiet_time = rx_first_marker[link] - reset_rise_cycle;
+      if (!rx_restarted[link] || quiet_time < 1024 || quiet_time > 1024 + 64) begin
+        fail("quiet time", $sformatf("link %0d sent its first restart marker %0d cycles after both resets, REPLAY_LIMIT resets to 1024",
+                                     link, quiet_time));
+        break;
+      end
+    end
+
+    // rst_n of one and two cycles with the bridge open and idle, the far end a cycle away
+    for (int link = 0; link < 4; link++) ack_delay[link] = 1;
+    for (int length = 1; length <= 2; length++) begin
+      wait_open();
+      wait_cycles(20);
+      core_reset(length);
+      check_reopen($sformatf("%0d-cycle rst_n", length));
+    end
+
+    // one-cycle rst_n with one flit for each link taken by its framer after the spine's reset edge, then every
+    // window and FIFO filled, so a credit counted twice overruns a FIFO
+    ack_delay = '{3, 11, 19, 30};
+    wait_open();
+    wait_cycles(50);
+    offer_cycle = cycle + 2;
+    wait (cycle == offer_cycle);
+    send_burst(1);
+    wait (cycle == offer_cycle + 3);
+    core_reset(1);
+    check_reopen("one-cycle rst_n with flits in flight");
+    for (int link = 0; link < 4; link++) ack_hold[link] = 1;
+    start_sources(256);
+    wait_cycles(400);
+    for (int link = 0; link < 4; link++) release_acks(link);
+    stop_sources();
+    wait_quiet(2000, "windows and FIFOs filled after a one-cycle rst_n");
+    expect_no_drops("windows and FIFOs filled after a one-cycle rst_n");
+    expect_reg(ADDR_STATUS, 32'h0000_1F00, 32'h0000_3FFF, "STATUS after the short resets");
   endtask
 
   task automatic check_rotation(input logic [11:0] first, input int count, input string what);

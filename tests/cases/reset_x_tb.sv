@@ -25,6 +25,7 @@ module reset_x_tb;
   logic [20:0]   scan_in = '0;
   logic [20:0]   scan_out;
   int            unknown = 0;
+  string         order;
 
   always #0.4445 clk_core = ~clk_core;
   always #5 clk_cfg = ~clk_cfg;
@@ -70,11 +71,34 @@ module reset_x_tb;
     end
   endtask
 
+  // Icarus takes an unknown if condition as false, so an unknown write strobe of
+  // the register unit never reaches a register here. The strobe and the access
+  // start are therefore checked themselves, from the third clk_core edge after
+  // rst_n ends, when the clk_core side runs whatever clk_cfg has done.
+  initial begin
+    @(posedge rst_n);
+    repeat (3) @(posedge clk_core);
+    forever begin
+      @(negedge clk_core);
+      expect_known("register access start", 320'(dut.u_spine.u_regs.access_capture));
+      expect_known("register write strobe", 320'(dut.u_spine.u_regs.write_strobe));
+    end
+  end
+
   // outputs sampled every core cycle once both resets have had time to act
   initial begin
-    repeat (8) @(posedge clk_cfg);
-    cfg_rst_n = 1'b1;
-    rst_n = 1'b1;
+    if (!$value$plusargs("order=%s", order)) order = "together";
+    if (order == "core_first") begin
+      // rst_n ends while clk_cfg has yet to act on cfg_rst_n at its third edge
+      repeat (8) @(posedge clk_core);
+      rst_n <= 1'b1;
+      repeat (4) @(posedge clk_cfg);
+      cfg_rst_n <= 1'b1;
+    end else begin
+      repeat (8) @(posedge clk_cfg);
+      cfg_rst_n = 1'b1;
+      rst_n = 1'b1;
+    end
     repeat (8) @(posedge clk_core);
     repeat (400) begin
       @(negedge clk_core);
@@ -86,9 +110,9 @@ module reset_x_tb;
       end
     end
     if (unknown == 0)
-      $display("RESET-X PASS");
+      $display("RESET-X PASS (%s)", order);
     else
-      $display("RESET-X FAIL %0d unknown samples", unknown);
+      $display("RESET-X FAIL (%s) %0d unknown samples", order, unknown);
     $finish;
   end
 
