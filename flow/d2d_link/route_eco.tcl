@@ -105,35 +105,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every signal net with a wire or via within 1 um of a marker is routed again with the
-# marked nets, so that the router has room to move them.
-set reach [$block micronsToDbu 1.0]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getName] in $names} continue
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  set near 0
-  while {!$near && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $step]} {
-      set shape [odb::dbWirePathShape_shape_get $step]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach
-            && [$shape yMax] >= $y0 - $reach && [$shape yMin] <= $y1 + $reach} {
-          set near 1
-          break
-        }
-      }
-      if {$near} break
-    }
-  }
-  if {$near} {
-    lappend names [$net getName]
-  }
-}
-
 # The first M3 track beside an SRAM's pin edge lies 16 nm from the SRAM's M3 obstruction,
 # against a spacing of 18 nm, yet the router takes it for pin access. A temporary M3 strip
 # over that track along every pin edge keeps wires off it. The strips are removed after
