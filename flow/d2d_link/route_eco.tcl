@@ -40,15 +40,16 @@ puts "route eco: marked nets $names"
 
 remove_fillers
 
-# The router, started on a routed database, builds every tile of its first pass from the
-# wires already there. A planar M2 connection that stops on a tile edge inside a pin puts
-# that pin into a tile that holds none of its access points, and the router stops with
-# DRT-1231. Those nets are routed again as well. The first pass uses tiles of 7 global
-# routing cells.
+# The router, started on a routed database, builds every tile of a pass from the wires
+# already there. A planar M2 connection that stops on a tile edge inside a pin puts that
+# pin into a tile that holds none of its access points, and the router stops with
+# DRT-1231. Its passes shift their tiles by whole global routing cells, so every cell
+# line inside a pin is a tile edge in some pass, and every net that stops on one is
+# routed again as well.
 set m2 [[ord::get_db_tech] findLayer M2]
 set half [expr {[$m2 getWidth] / 2}]
 set gcells [lsort -integer -unique [[$block getGCellGrid] getGridX]]
-set tile [expr {7 * ([lindex $gcells 1] - [lindex $gcells 0])}]
+set cell [expr {[lindex $gcells 1] - [lindex $gcells 0]}]
 
 proc stops_on_edge {net pin line half} {
   lassign $pin x0 y0 x1 y1
@@ -94,11 +95,13 @@ foreach inst [$block getInsts] {
         }
         set pin [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
           [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
-        set line [expr {round(([lindex $pin 0] + [lindex $pin 2]) / 2.0 / $tile) * $tile}]
-        if {$line <= [lindex $pin 0] || $line >= [lindex $pin 2]} continue
-        if {[$net getName] ni $names && [stops_on_edge $net $pin $line $half]} {
-          puts "route eco: [$net getName] stops on a tile edge in [$inst getName]/[[$iterm getMTerm] getName]"
-          lappend names [$net getName]
+        set line [expr {([lindex $pin 0] / $cell + 1) * $cell}]
+        while {$line < [lindex $pin 2] && [$net getName] ni $names} {
+          if {[stops_on_edge $net $pin $line $half]} {
+            puts "route eco: [$net getName] stops on a tile edge in [$inst getName]/[[$iterm getMTerm] getName]"
+            lappend names [$net getName]
+          }
+          incr line $cell
         }
       }
     }
