@@ -676,6 +676,11 @@ decoded for the held front entry and for newly accepted flits apart, and the
 fabric valid bits only choose between them. The registers and every output are
 unchanged; ``make ingress-equiv`` proves the new ingress sequentially equivalent
 to that of ``6398b13`` and fails on a planted fault (design review, finding L1).
-The freeze now stands at the commit that made this change, and the top's sign-off
-reran the bench, coverage, mutants and equivalence on it. A later change is made
-as an ECO on the netlists, with its reason entered in the design review.
+
+The RTL of both levels was changed once more, at commit ``11775ac``, to repair the
+reset, register-port and restart-marker faults of design review findings P1 to P5,
+and both levels were laid out again from it. The freeze stands at that commit.
+Sign-off at both levels reran the bench, coverage, mutants and equivalence on it,
+and ``make ingress-equiv`` still holds with the ingress's new port reset input
+tied high. A later change is made as an ECO on the netlists, with its reason
+entered in the design review.
