@@ -19,12 +19,11 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# cfg_rst_n
-# The pin is asynchronous to both clocks. It reaches the clk_cfg reset registers
-# and a two-stage synchronizer in clk_core, which holds off register accesses
-# while clk_cfg is in reset, so its paths are bounded to one clk_core period.
-set_max_delay 889 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
+# cfg_rst_n into clk_core
+# The pin also reaches a two-stage synchronizer in clk_core, which holds off
+# register accesses while clk_cfg is in reset. Its first stage takes the level
+# at any time, so no clk_core path is timed from the pin.
+set_false_path -from [get_ports cfg_rst_n] -to [get_clocks clk_core]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -38,7 +37,7 @@ set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]
 
 # ports, on the clock of the logic behind them
-set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[20]}]
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_rst_n scan_in[20]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[20]}]
 set core_inputs [get_ports {fab_valid* fab_flit* phy?_lane_good* ack_* rst_n scan_in[19:0]}]
 set core_outputs [get_ports {fab_ready* phy?_lane[*] phy?_lane_active* scan_out[19:0]}]
