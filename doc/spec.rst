@@ -680,7 +680,7 @@ to that of ``6398b13`` and fails on a planted fault (design review, finding L1).
 The RTL of both levels was changed once more, at commit ``11775ac``, to repair the
 reset, register-port and restart-marker faults of design review findings P1 to P5,
 and both levels were laid out again from it. The freeze stands at that commit.
-Sign-off at both levels reran the bench, coverage, mutants and equivalence on it,
-and ``make ingress-equiv`` still holds with the ingress's new port reset input
-tied high. A later change is made as an ECO on the netlists, with its reason
+The bench, coverage and mutants pass on it at both levels, the partition's
+sign-off proved its routed netlist equivalent to it, and ``make ingress-equiv``
+still holds with the ingress's new port reset input tied high. A later change is made as an ECO on the netlists, with its reason
 entered in the design review.
