@@ -50,3 +50,4 @@ tx_fourteenth_trial_b,d2d_tx,global route (band at 65% over 32 um; stopped in th
 tx_fourteenth_run,d2d_tx,sign-off (make signoff from a fresh clone of 62c972d; SIGNOFF FAIL on FF slews only),22.2,0,0.6,0,0 router markers,7106,runs/tx_fourteenth_run.rst
 tx_fifteenth_run,d2d_tx,sign-off (fanout limit 100 at the placement repair; development build from global placement; SIGNOFF FAIL on port skew only),15.7,0,2.9,0,0 router markers,,runs/tx_fifteenth_run.rst
 tx_sixteenth_run,d2d_tx,sign-off and release run (late spine register buffers moved up the tree; make signoff from a fresh clone of 6ea7f2b; SIGNOFF PASS at both levels),15.0,0,2.5,0,0 router markers,7137,runs/tx_sixteenth_run.rst
+d2d_link_seventeenth_run,d2d_link,sign-off (repaired RTL; make signoff from a fresh clone of 11775ac; route repair of 96 nets; SIGNOFF FAIL on routing and setup),-8.3,-21.9,1.5,0,1 router marker (M4 short at an SRAM pin),3971,runs/tx_seventeenth_run.rst
