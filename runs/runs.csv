@@ -51,3 +51,4 @@ tx_fourteenth_run,d2d_tx,sign-off (make signoff from a fresh clone of 62c972d; S
 tx_fifteenth_run,d2d_tx,sign-off (fanout limit 100 at the placement repair; development build from global placement; SIGNOFF FAIL on port skew only),15.7,0,2.9,0,0 router markers,,runs/tx_fifteenth_run.rst
 tx_sixteenth_run,d2d_tx,sign-off and release run (late spine register buffers moved up the tree; make signoff from a fresh clone of 6ea7f2b; SIGNOFF PASS at both levels),15.0,0,2.5,0,0 router markers,7137,runs/tx_sixteenth_run.rst
 d2d_link_seventeenth_run,d2d_link,sign-off (repaired RTL; make signoff from a fresh clone of 11775ac; route repair of 96 nets; SIGNOFF FAIL on routing and setup),-8.3,-21.9,1.5,0,1 router marker (M4 short at an SRAM pin),3971,runs/tx_seventeenth_run.rst
+tx_seventeenth_run,d2d_tx,sign-off (repaired RTL; top at f8362f9 on the partition final views; SIGNOFF FAIL on FF slews and the partition level; cfg_rst_n bound open),11.0,0,7.2,0,0 router markers,7167,runs/tx_seventeenth_run.rst

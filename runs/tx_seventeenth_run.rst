@@ -108,4 +108,54 @@ Top
 ---
 
 The top's first attempt on this run stopped at its placement check on the third constraint
-set above. It was started again on the partition's final views at ``f8362f9``.
+set above. It was built again at ``f8362f9`` in a clone of its own, on the partition's final
+views (the LEF is byte-identical to that of the partition before its route repair), with
+``make tx-finish``, and signed off there with ``signoff run signoff/d2d_tx.toml -j 8
+--record``. The global route estimated -3.2 ps of setup, and the finish step's swaps brought it
+to +11.0 ps. The detailed route ended with 0 markers.
+
+Sign-off says SIGNOFF FAIL with 26 checks passed. It fails on two items and has one open:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/FF: 22 pins over; worst _68031_/B 0.3345 ns (at most 0.32)
+   FAIL  levels       d2d_link: build/signoff/d2d_link/report.json says FAIL
+   OPEN  constrained  crossings/func: clk_cfg to clk_core: no bound on the paths to
+                      u_spine.u_regs.u_cfg_rst_sync.sync_stage1$_DFF_P_/D
+
+The 22 pins are loads of ``net6673``, 82 loads on a ``BUFx10`` (``place6677``) fed from the
+ingress's ``skid_valid[7]`` decode, the class of the fourteenth run's FF slews: the input
+capacitance of the loads is higher at FF than at SS, where the resizer times. No pin is over at
+SS or TT.
+
+.. table:: Top, release run against this run
+
+   ============================= ========================= =========================
+   item                          sixteenth run             seventeenth run
+   ============================= ========================= =========================
+   setup at SS, hold at FF       +15.0 ps, +2.5 ps         +11.0 ps, +7.2 ps
+   slews                         none over                 22 pins at FF
+   router markers                0                         0
+   static IR drop                1.946%                    1.945%
+   port skew, clock pin slew     16.6 ps, 43.7 ps          29.6 ps, 43.4 ps
+   wire length                   434,829 um                434,272 um
+   cells at synthesis            43,207                    43,211
+   mutants, coverage             27 of 30, 20 of 20;       28 of 30, 20 of 20;
+                                 99.76%, 99.64%            99.76%, 99.65%
+   ============================= ========================= =========================
+
+The project's checks on both levels: flat timing passes in both modes (setup +11.0 ps at SS,
+hold +13.6 ps at SS and +2.1 ps at FF, tap spread 7.4 ps at SS and 4.5 ps at FF, insertion
+446.7 ps, flat skew 64.0 ps and 47.6 ps; runs/flat_timing_seventeenth.rst), cell shares pass
+(hold buffers 6.33% of cell area, SLVT 15.65% of cells), the physical figures pass (partition
+utilization 52.74%, channels 9.720 um, summed drop 2.317% VDD and 2.395% VSS), scan shift
+passes through all 25 chains, and the four-state reset check passes in both reset orders.
+The top's drop with the partitions' power map is 1.291% VDD and 1.201% VSS (`make check-top-drop`).
+
+Open
+----
+
+The partition needs its setup miss behind ``flit_valid`` and the M4 short at bank 1's
+``wd_in[27]`` closed in a new pass, the top needs its FF slews repaired, and the
+``cfg_rst_n`` crossing needs a bound that both sign-off and the flow's placement check accept.
+The hand-off views and ``signoff run --release`` were not run on this design.

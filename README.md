@@ -18,15 +18,16 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Release 1.0: signed off at both levels.** The release commit is `505e1e5` (tag `v1.0`),
-and every figure below comes from its release run, the sixteenth
-(runs/tx_sixteenth_run.rst and runs/release_1_0.rst): `make signoff` from a fresh clone with
-an empty build folder rebuilt both levels from the RTL, signed them off and ran the project's
-checks. The partition `d2d_link` and the top `d2d_tx` both say SIGNOFF PASS, every project
-check passes, `make handoff` built every view and passed its read-back checks, and `signoff run
---release` says SIGNOFF PASS at both levels. The clone was made at `6ea7f2b` and brought to
-`505e1e5` before the top's sign-off; that commit changes no flow file (it empties
-`signoff/pending`), as runs/tx_sixteenth_run.rst explains.
+**Not signed off at the head of main.** Release 1.0 (commit `505e1e5`, tag `v1.0`) is signed
+off at both levels, and the table below gives its figures, from its release run, the sixteenth
+(runs/tx_sixteenth_run.rst and runs/release_1_0.rst). Since then the RTL of both levels has been
+repaired for the port-level findings P1 to P5 of the design review (commit `11775ac`), and the
+seventeenth run laid both levels out again (runs/tx_seventeenth_run.rst). On that run the
+partition fails sign-off on one router marker (an M4 short at an SRAM pin) and on setup by
+8.28 ps at SS, and the top's new crossing from the `cfg_rst_n` pin into `clk_core` has a false
+path, where sign-off asks for a bound. The top, laid out on the repaired partition's views,
+meets setup and hold and has no router marker, but 22 pins exceed the slew limit at FF. These
+items stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -60,23 +61,56 @@ check passes, `make handoff` built every view and passed its read-back checks, a
 | scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | sixteenth run (`make scan-shift`) |
 | no unknown control output after reset | none | passes | sixteenth run (`make reset-x`) |
 
-`runs/signoff.csv` holds both levels' sign-off figures of this run, written by
-`scripts/signoff_figures.py`.
+The seventeenth run's figures of both levels, against the same limits:
+
+| target | limit | seventeenth run |
+|---|---|---|
+| partition cells | plan 23,000, ceiling 46,000 | 23,561 at synthesis |
+| partition setup and hold slack | not negative | setup -8.28 ps at SS (3 endpoints behind `flit_valid`), hold +1.5 ps at FF |
+| routing | no violation | 1 router marker |
+| static IR drop, partition | 1% | 0.45% |
+| port skew, partition | 44.4 ps | 31.1 ps |
+| clock pin slew, partition | 60 ps | 44.7 ps |
+| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 |
+| line and branch coverage, partition | 90% | 99.40% and 99.17% |
+| mutants and coverage, top (bench on the repaired RTL) | as above | 28 of 30, 20 of 20; 99.76% and 99.65% |
+| top setup and hold slack | not negative | setup +11.0 ps at SS, hold +7.2 ps at FF |
+| top routing | no violation | 0 router markers |
+| slews, top | at most 0.32 ns | 22 pins over at FF (worst 0.3345 ns), none at SS or TT |
+| top static IR drop | 2% | 1.945% |
+| port skew and clock pin slew, top | 44.4 ps, 60 ps | 29.6 ps, 43.4 ps |
+| flat timing over both levels | no negative slack | setup +11.0 ps at SS, hold +13.6 ps at SS and +2.1 ps at FF, both modes |
+| tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 7.4 ps at SS and 4.5 ps at FF; 446.7 ps; 64.0 ps and 47.6 ps |
+| hold buffers and SLVT share | under 10%, at most 28% | 6.33%, 15.65% |
+| partition utilization, channels | 53%, 10 um | 52.74%, 9.720 um |
+| summed static drop | 3% per rail | 2.317% VDD, 2.395% VSS |
+| scan shift, four-state reset check | every chain, none unknown | pass, pass in both reset orders |
+
+The partition's figures come from its sign-off on the partition flow of `8e00d8f`, and the
+top's from its sign-off and the project's checks at `f8362f9` (runs/flat_timing_seventeenth.rst
+for flat timing). The top's drop with the partitions' power map is 1.291% VDD and 1.201% VSS
+(limit 2%, `make check-top-drop`).
+`runs/signoff.csv` holds the figures of the last sign-off run of each level, written by
+`signoff run --record`.
 
 Closed and open
 ---------------
 
 Closed: the specification, interface and review tables; the reference model and its 67
 tests; the Murphi models of the link protocol and the retry pipeline (`make model`, outside
-CI); the RTL of both levels, frozen again after the ingress change of design review finding
-L1, which `make ingress-equiv` proves equivalent to the first freeze's ingress (Utiel-D2D
-transmit bridge specification, section RTL freeze); the testbench; mutants and coverage at
-both levels; the project's own checks, each seen to fail on a planted fault (`make
-checks-selftest`, `make scan-shift-selftest`); sign-off at both levels and every project
-check on the sixteenth run; the hand-off views; release 1.0.
+CI); the RTL of both levels, frozen at `11775ac` after the repairs of findings P1 to P5
+(Utiel-D2D transmit bridge specification, section RTL freeze), with `make ingress-equiv`
+still proving the ingress equivalent to the first freeze's with its new port reset input tied
+high; the testbench, with a case for each of P1 to P5 that fails on the release 1.0 RTL;
+mutants and coverage at both levels; the four-state reset check in both reset orders; the
+project's own checks, each seen to fail on a planted fault (`make checks-selftest`, `make
+scan-shift-selftest`); release 1.0, signed off with every project check on the sixteenth run,
+and its hand-off views.
 
-Open: no sign-off item and no project check; `signoff/pending` is empty. The limits of what
-sign-off checks and the three known weaknesses of the frozen RTL are listed below.
+Open: sign-off of the repaired design. The rows in `signoff/pending` are the partition's last
+router marker and setup miss and the top's `cfg_rst_n` crossing bound. The top adds its FF slews and, through the partition, its check of the level below. The limits of
+what sign-off checks and the two known weaknesses of the frozen RTL are listed below. The model
+of the link protocol does not cover a stripe table applied during the restart (finding P2).
 
 The classes of the closure work stand as follows:
 
@@ -95,9 +129,11 @@ only and no layout; the top is timed with the partition's Liberty views, and fla
 both levels is the project's own check (`make check-flat-timing`).
 
 Weaknesses found while writing the interface's outcomes, documented there and left in the
-frozen RTL: `fab_ready` is still high in the first cycle of the ingress's reset, so a flit taken
-in that cycle is dropped; on `rst_n`, `phyN_lane_active` falls one cycle before the lanes go to
-zero; and a `RETURN` write in the cycle its return sequence starts runs a second sequence.
+frozen RTL: on `rst_n`, `phyN_lane_active` falls one cycle before the lanes go to zero, and a
+`RETURN` write in the cycle its return sequence starts runs a second sequence. The testbench
+cannot reproduce a `clk_cfg` stopped through power-up (finding P4), because Verilator starts
+from zeros, and the four-state reset check sees that case only through the register unit's
+access strobes, since Icarus takes an unknown condition as false.
 
 Flat timing reads one SPEF over both levels (`scripts/flat_spef.py`) and stops if any driver
 with loads is unannotated. Before the twelfth run it read each partition copy's SPEF beside the
@@ -108,8 +144,11 @@ slower flavours, which needs no routing. A routed-database repair that adds or r
 not part of the top's flow: on the partition (runs/d2d_link_sixth_pass.rst), on the top's
 twelfth run (runs/tx_twelfth_run.rst) and on the fourteenth run's trial the router, started on
 the repaired database, either did not converge or reworked nets it was not asked to touch. The
-partition's route repair moves no cell: it routes 56 nets again with one M3 track beside an
-SRAM pin edge obstructed while the router runs.
+partition's route repair moves no cell: it routes again the nets of the full route's markers
+and every net whose M2 wire stops on a global routing cell line inside a pin, with the first
+M3 track beside each SRAM's pin edge obstructed while the router runs. Release 1.0's repair,
+which named the nets of that netlist's markers, is kept as `eco/d2d_link_route_eco.tcl`, outside
+the build and CI. It runs at `505e1e5`, where it is `flow/d2d_link/route_eco.tcl`.
 
 Building
 --------
