@@ -200,7 +200,7 @@ documents allow. Their repairs changed the RTL of both levels.
      - ``rst_n`` is released before ``clk_cfg`` has acted on ``cfg_rst_n``, or ``clk_cfg`` is stopped. ``clk_core`` carries out the unreset request level with the unreset held access as a write, so a register holds a value that nobody wrote.
      - serious
      - ``clk_core`` takes no access while its synchronised copy of the ``cfg_rst_n`` pin is low.
-     - ``resets`` (both resets across a write, ``rst_n`` released first) and ``make reset-x`` (the same order from an unknown state).
+     - ``resets`` (both resets across a write, ``rst_n`` released first) and ``make reset-x`` (the same order from an unknown state, and ``clk_cfg`` stopped from power-up until after ``rst_n`` ends).
    * - P5
      - ``rst_n`` falls while an access's acknowledge crosses into ``clk_cfg``. The acknowledge level becomes a one-cycle pulse, so the access is carried out again after the reset, or its read data change while ``clk_cfg`` samples them.
      - serious

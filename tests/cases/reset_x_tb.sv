@@ -24,11 +24,12 @@ module reset_x_tb;
   logic          scan_en = 1'b0;
   logic [20:0]   scan_in = '0;
   logic [20:0]   scan_out;
+  logic          cfg_clock_run = 1'b1;
   int            unknown = 0;
   string         order;
 
   always #0.4445 clk_core = ~clk_core;
-  always #5 clk_cfg = ~clk_cfg;
+  always #5 if (cfg_clock_run) clk_cfg = ~clk_cfg;
 
   d2d_tx dut (
     .clk_core         (clk_core),
@@ -71,17 +72,38 @@ module reset_x_tb;
     end
   endtask
 
+  task automatic expect_low(input string name, input logic value);
+    if (value !== 1'b0) begin
+      $display("%s is %b with no access made", name, value);
+      unknown++;
+    end
+  endtask
+
+  task automatic check_core_outputs;
+    expect_known("fab_ready", 320'(fab_ready));
+    for (int link = 0; link < 4; link++) begin
+      expect_known($sformatf("phy%0d_lane_active", link), 320'(phy_lane_active[link]));
+      expect_known($sformatf("phy%0d_lane", link), phy_lane[link]);
+    end
+  endtask
+
   // Icarus takes an unknown if condition as false, so an unknown write strobe of
   // the register unit never reaches a register here. The strobe and the access
   // start are therefore checked themselves, from the third clk_core edge after
-  // rst_n ends, when the clk_core side runs whatever clk_cfg has done.
+  // rst_n ends, when the clk_core side runs whatever clk_cfg has done. With
+  // clk_cfg stopped they must also stay low, since the bench makes no access.
   initial begin
     @(posedge rst_n);
     repeat (3) @(posedge clk_core);
     forever begin
       @(negedge clk_core);
-      expect_known("register access start", 320'(dut.u_spine.u_regs.access_capture));
-      expect_known("register write strobe", 320'(dut.u_spine.u_regs.write_strobe));
+      if (order == "cfg_stopped") begin
+        expect_low("register access start", dut.u_spine.u_regs.access_capture);
+        expect_low("register write strobe", dut.u_spine.u_regs.write_strobe);
+      end else begin
+        expect_known("register access start", 320'(dut.u_spine.u_regs.access_capture));
+        expect_known("register write strobe", 320'(dut.u_spine.u_regs.write_strobe));
+      end
     end
   end
 
@@ -94,6 +116,21 @@ module reset_x_tb;
       rst_n <= 1'b1;
       repeat (4) @(posedge clk_cfg);
       cfg_rst_n <= 1'b1;
+    end else if (order == "cfg_stopped") begin
+      // clk_cfg stays low from power-up until well after rst_n ends, then runs
+      // the minimum three cycles with cfg_rst_n low. cfg_ack has no reset until
+      // then, so only the clk_core outputs are checked while clk_cfg is stopped.
+      cfg_clock_run = 1'b0;
+      repeat (8) @(posedge clk_core);
+      rst_n <= 1'b1;
+      repeat (8) @(posedge clk_core);
+      repeat (1200) begin
+        @(negedge clk_core);
+        check_core_outputs();
+      end
+      cfg_clock_run = 1'b1;
+      repeat (3) @(posedge clk_cfg);
+      cfg_rst_n <= 1'b1;
     end else begin
       repeat (8) @(posedge clk_cfg);
       cfg_rst_n = 1'b1;
@@ -102,12 +139,8 @@ module reset_x_tb;
     repeat (8) @(posedge clk_core);
     repeat (400) begin
       @(negedge clk_core);
-      expect_known("fab_ready", 320'(fab_ready));
+      check_core_outputs();
       expect_known("cfg_ack", 320'(cfg_ack));
-      for (int link = 0; link < 4; link++) begin
-        expect_known($sformatf("phy%0d_lane_active", link), 320'(phy_lane_active[link]));
-        expect_known($sformatf("phy%0d_lane", link), phy_lane[link]);
-      end
     end
     if (unknown == 0)
       $display("RESET-X PASS (%s)", order);
