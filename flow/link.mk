@@ -110,10 +110,10 @@ link-run-route:
 # The full route leaves markers beside SRAM pin edges and among the pin registers; their nets
 # are routed again on the router's database (flow/d2d_link/route_eco.tcl,
 # runs/tx_seventeenth_run.rst), and the SLVT share is brought back as after the route. The
-# repair runs at 3 threads, the count at which its result was measured, since the router's
-# result depends on the count.
+# repair runs at the flow's thread count, like the full route, since the router's result
+# depends on the count.
 link-run-eco:
-	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_link/route_eco.tcl RUN_LOG_NAME_STEM=5_route_eco NUM_CORES=3 \
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_link/route_eco.tcl RUN_LOG_NAME_STEM=5_route_eco \
 		ECO_INPUT_ODB=$(LINK_RESULTS)/5_2_route.odb ECO_OUTPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
 		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \

@@ -58,9 +58,12 @@ export CHECKED_SDC = $(SDC_FILE)
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 
-# timing repair; the hold margin covers flat timing, which reads hold inside a block a few ps worse
+# timing repair; the hold margin covers flat timing, which reads hold inside a block a few ps worse.
+# The setup margin covers routing: on the seventeenth run the repair after the tree left the
+# flit_valid paths into the FIFO's clock gates at +2.0 ps, and the routed database read -8.3 ps
+# on them, which the swaps to SLVT could not mend (the clock gates keep their flavour).
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
 
 # clock tree
 export PRE_CTS_TCL = $(LINK_HOOKS)/cts_pre.tcl

@@ -3,39 +3,58 @@ set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set eco_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 
-# markers of the full route
-if {![file exists $report]} {
-  error "route eco: no router report $report"
-}
-set stream [open $report]
-set text [read $stream]
-close $stream
-set markers_before [regexp -all {violation type:} $text]
-puts "route eco: $markers_before markers in $report"
-
-set names {}
-set boxes {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "route eco: no net $name in the database"
-        }
-        if {[$net getSigType] ni {POWER GROUND} && $name ni $names} {
-          lappend names $name
+# markers of a router report: their count, the signal nets that they name, and for each
+# marker that names an SRAM, its layer and box
+proc read_markers {block report} {
+  if {![file exists $report]} {
+    error "route eco: no router report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all {violation type:} $text]
+  set names {}
+  set boxes 0
+  set macro_markers {}
+  set macros {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set macros {}
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "route eco: no net $name in the database"
+          }
+          if {[$net getSigType] ni {POWER GROUND} && $name ni $names} {
+            lappend names $name
+          }
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {
+            error "route eco: no instance $name in the database"
+          }
+          if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+          }
         }
       }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      incr boxes
+      foreach inst $macros {
+        lappend macro_markers [list $inst $layer [$block micronsToDbu $y0] [$block micronsToDbu $y1]]
+      }
+      set macros {}
     }
-  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    lappend boxes [list [$block micronsToDbu $x0] [$block micronsToDbu $y0] \
-      [$block micronsToDbu $x1] [$block micronsToDbu $y1]]
   }
+  if {$boxes != $count} {
+    error "route eco: $boxes marker boxes read for $count markers in $report"
+  }
+  return [list $count $names $macro_markers]
 }
-if {[llength $boxes] != $markers_before} {
-  error "route eco: [llength $boxes] marker boxes read for $markers_before markers"
-}
+
+lassign [read_markers $block $report] markers_before names macro_markers
+puts "route eco: $markers_before markers in $report"
 puts "route eco: marked nets $names"
 
 remove_fillers
@@ -70,42 +89,57 @@ proc stops_on_edge {net pin line half} {
   return 0
 }
 
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  lassign [$inst getLocation] origin_x origin_y
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set orient [$inst getOrient]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $m2} continue
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        if {$orient in {MY R180}} {
-          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-        }
-        if {$orient in {MX R180}} {
-          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-        }
-        set pin [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
-          [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
-        set line [expr {([lindex $pin 0] / $cell + 1) * $cell}]
-        while {$line < [lindex $pin 2] && [$net getName] ni $names} {
-          if {[stops_on_edge $net $pin $line $half]} {
-            puts "route eco: [$net getName] stops on a tile edge in [$inst getName]/[[$iterm getMTerm] getName]"
-            lappend names [$net getName]
+# the names, with every net that stops on a tile edge inside a pin added
+proc with_tile_edge_nets {block names m2 half cell} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    lassign [$inst getLocation] origin_x origin_y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $m2} continue
+          set x0 [$box xMin]
+          set x1 [$box xMax]
+          set y0 [$box yMin]
+          set y1 [$box yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
           }
-          incr line $cell
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          set pin [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
+            [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
+          set line [expr {([lindex $pin 0] / $cell + 1) * $cell}]
+          while {$line < [lindex $pin 2] && [$net getName] ni $names} {
+            if {[stops_on_edge $net $pin $line $half]} {
+              puts "route eco: [$net getName] stops on a tile edge in [$inst getName]/[[$iterm getMTerm] getName]"
+              lappend names [$net getName]
+            }
+            incr line $cell
+          }
         }
       }
     }
   }
+  return $names
+}
+
+# the SRAM's pins lie on its left edge, and MY puts them on the right
+proc pin_edge {inst} {
+  set bounds [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getBBox] xMax] == [$bounds xMax]} {
+      return [list right [$bounds xMax]]
+    }
+  }
+  return [list left [$bounds xMin]]
 }
 
 # The first M3 track beside an SRAM's pin edge lies 16 nm from the SRAM's M3 obstruction,
@@ -118,47 +152,93 @@ set guards {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set bounds [$inst getBBox]
-  set facing_right 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [[$iterm getBBox] xMax] == [$bounds xMax]} {
-      set facing_right 1
-    }
-  }
-  if {$facing_right} {
-    set x0 [$bounds xMax]
+  lassign [pin_edge $inst] side edge
+  if {$side eq "right"} {
+    set x0 $edge
   } else {
-    set x0 [expr {[$bounds xMin] - $m3_pitch}]
+    set x0 [expr {$edge - $m3_pitch}]
   }
   lappend guards [odb::dbObstruction_create $block $m3 $x0 [$bounds yMin] \
     [expr {$x0 + $m3_pitch}] [$bounds yMax]]
 }
 puts "route eco: [llength $guards] SRAM pin edges guarded"
 
-# wires to route again
-foreach name $names {
-  set net [$block findNet $name]
-  if {[llength [$net getGuides]] == 0} {
-    error "route eco: net $name has no route guides"
+# The SRAM's view obstructs all of M4 over the macro and leaves M5 open, and M5 tracks do not
+# line up with its M4 pins. A net that comes down from M5 over the macro onto a pin puts the
+# via's M4 partly over the obstruction beside the pin: on the seventeenth run net3434 did so at
+# the wd_in[27] pin of g_bank[1] (a short of 8 nm), in the full route and again in the repair.
+# Around each marker that names an SRAM on M4, M5 is obstructed from 0.25 um inside the pin
+# edge to 0.1 um outside it, 1 um above and below the marker, so that the net reaches the pin
+# on M4 from outside. These strips are removed after routing as well.
+proc macro_marker_guards {block macro_markers} {
+  set micron [$block getDbUnitsPerMicron]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set inside [expr {round(0.25 * $micron)}]
+  set outside [expr {round(0.1 * $micron)}]
+  set reach [expr {round(1.0 * $micron)}]
+  set guards {}
+  foreach marker $macro_markers {
+    lassign $marker inst layer y0 y1
+    if {$layer ne "M4"} continue
+    lassign [pin_edge $inst] side edge
+    if {$side eq "right"} {
+      set x0 [expr {$edge - $inside}]
+      set x1 [expr {$edge + $outside}]
+    } else {
+      set x0 [expr {$edge - $outside}]
+      set x1 [expr {$edge + $inside}]
+    }
+    set bounds [$inst getBBox]
+    set bottom [expr {max([$bounds yMin], $y0 - $reach)}]
+    set top [expr {min([$bounds yMax], $y1 + $reach)}]
+    lappend guards [odb::dbObstruction_create $block $m5 $x0 $bottom $x1 $top]
+    puts [format "route eco: M5 guarded at %s from y %.3f to %.3f um" [$inst getName] \
+      [expr {$bottom / double($micron)}] [expr {$top / double($micron)}]]
   }
-  odb::dbWire_destroy [$net getWire]
+  return $guards
 }
-puts "route eco: [llength $names] nets to route again"
 
-detailed_route -output_drc $eco_report \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+# one round: the named nets' wires go, and the router routes them again
+proc route_again {block names drc_report} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+      error "route eco: net $name has no route guides"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route eco: [llength $names] nets to route again"
+  detailed_route -output_drc $drc_report \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+  if {![file exists $drc_report]} {
+    error "route eco: no router report $drc_report"
+  }
+}
 
+# The first round routes again the marked nets and the tile-edge nets. The second, run only
+# where markers are left, takes up the nets that those markers name, with the same guards and
+# the tile-edge nets of the new wires.
+set rounds 2
+set round_report $report
+set markers_after $markers_before
+for {set round 1} {$round <= $rounds && $markers_after > 0} {incr round} {
+  set round_report [file rootname $eco_report]_$round.rpt
+  set names [with_tile_edge_nets $block $names $m2 $half $cell]
+  set marker_guards [macro_marker_guards $block $macro_markers]
+  route_again $block $names $round_report
+  foreach guard $marker_guards {
+    odb::dbObstruction_destroy $guard
+  }
+  lassign [read_markers $block $round_report] markers_after names macro_markers
+  puts "route eco: round $round left $markers_after markers"
+}
 foreach guard $guards {
   odb::dbObstruction_destroy $guard
 }
+file copy -force $round_report $eco_report
 
 # result check
-if {![file exists $eco_report]} {
-  error "route eco: no router report $eco_report"
-}
-set stream [open $eco_report]
-set markers_after [regexp -all {violation type:} [read $stream]]
-close $stream
 puts "route eco: $markers_after markers, $markers_before before"
 if {$markers_after > $markers_before} {
   error "route eco: $markers_after markers against $markers_before before"
