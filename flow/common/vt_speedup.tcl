@@ -58,9 +58,14 @@ if {$corner eq "slow"} {
       -slack_max $margin]
     # the paths' cells first: a swap invalidates the paths that the timer returned
     set names {}
+    set gates {}
     foreach path $paths {
       foreach name [data_cells [lrange [[$path path] pins] 1 end]] {
         dict set names $name 1
+      }
+      set end [sta::sta_to_db_inst [[$path pin] instance]]
+      if {[string match ICG* [[$end getMaster] getName]] && [string match */ENA [get_full_name [$path pin]]]} {
+        dict set gates [$end getName] 1
       }
     }
     set swapped 0
@@ -82,6 +87,22 @@ if {$corner eq "slow"} {
       if {$faster eq "NULL" || [get_lib_cells -quiet */${base}SL] eq ""} continue
       $inst swapMaster $faster
       dict set swaps [$inst getName] [list [$master getName] ${base}SL]
+      incr swapped
+    }
+    # A clock gate whose enable misses setup takes SLVT itself, which cuts the enable's setup
+    # time. On the eighteenth run the FIFO's gates sit 177 ps early in the tree, and their
+    # enables from flit_valid missed by 3.3 ps with every cell of the path already SLVT; the
+    # gates' faster flavour gave +15.8 ps, and hold at FF stayed at +2.2 ps.
+    foreach name [dict keys $gates] {
+      set inst [$block findInst $name]
+      if {[dict exists $swaps $name]} continue
+      set master [$inst getMaster]
+      lassign [flavour [$master getName]] base tag
+      if {$tag eq "" || $tag eq "SL"} continue
+      set faster [[ord::get_db] findMaster ${base}SL]
+      if {$faster eq "NULL" || [get_lib_cells -quiet */${base}SL] eq ""} continue
+      $inst swapMaster $faster
+      dict set swaps $name [list [$master getName] ${base}SL]
       incr swapped
     }
     report "SS round $round, $swapped swaps"

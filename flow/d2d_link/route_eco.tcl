@@ -16,17 +16,22 @@ proc read_markers {block report} {
   set names {}
   set boxes 0
   set macro_markers {}
+  set supply_markers {}
   set macros {}
+  set supplies {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       set macros {}
+      set supplies {}
       foreach source [split [string trim $sources]] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           set net [$block findNet $name]
           if {$net eq "NULL"} {
             error "route eco: no net $name in the database"
           }
-          if {[$net getSigType] ni {POWER GROUND} && $name ni $names} {
+          if {[$net getSigType] in {POWER GROUND}} {
+            lappend supplies $net
+          } elseif {$name ni $names} {
             lappend names $name
           }
         } elseif {[regexp {^inst:(.+)$} $source -> name]} {
@@ -44,16 +49,21 @@ proc read_markers {block report} {
       foreach inst $macros {
         lappend macro_markers [list $inst $layer [$block micronsToDbu $y0] [$block micronsToDbu $y1]]
       }
+      foreach net $supplies {
+        lappend supply_markers [list $net $layer [$block micronsToDbu $x0] [$block micronsToDbu $y0] \
+          [$block micronsToDbu $x1] [$block micronsToDbu $y1]]
+      }
       set macros {}
+      set supplies {}
     }
   }
   if {$boxes != $count} {
     error "route eco: $boxes marker boxes read for $count markers in $report"
   }
-  return [list $count $names $macro_markers]
+  return [list $count $names [list $macro_markers $supply_markers]]
 }
 
-lassign [read_markers $block $report] markers_before names macro_markers
+lassign [read_markers $block $report] markers_before names guarded_markers
 puts "route eco: $markers_before markers in $report"
 puts "route eco: marked nets $names"
 
@@ -198,6 +208,61 @@ proc macro_marker_guards {block macro_markers} {
   return $guards
 }
 
+# A signal wire can be left a few nm short of the spacing to a supply via's landing in the pin
+# register bands, where the core straps cross the rails: on the eighteenth run the full route
+# and both rounds of the repair left replay_limit_q[9] 15 nm from a VDD via on M3, against
+# 18 nm. Each supply shape on the marker's layer within 0.1 um of such a marker gets an
+# obstruction one spacing wider than itself, cut to 0.5 um around the marker, so that the
+# signal keeps a track's distance. These are removed after routing as well.
+proc supply_marker_guards {block supply_markers} {
+  set tech [ord::get_db_tech]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $micron)}]
+  set clip [expr {round(0.5 * $micron)}]
+  set guards {}
+  foreach marker $supply_markers {
+    lassign $marker net layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set space [$layer getSpacing]
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $layer} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] ne $layer} continue
+          lappend shapes [list [expr {$via_x + [$part xMin]}] [expr {$via_y + [$part yMin]}] \
+            [expr {$via_x + [$part xMax]}] [expr {$via_y + [$part yMax]}]]
+        }
+      }
+    }
+    # each shape one spacing wider, cut to 0.5 um around the marker so that rails stay open
+    foreach shape $shapes {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sx1 < $x0 - $reach || $sx0 > $x1 + $reach || $sy1 < $y0 - $reach || $sy0 > $y1 + $reach} continue
+      set gx0 [expr {max($sx0 - $space, $x0 - $clip)}]
+      set gy0 [expr {max($sy0 - $space, $y0 - $clip)}]
+      set gx1 [expr {min($sx1 + $space, $x1 + $clip)}]
+      set gy1 [expr {min($sy1 + $space, $y1 + $clip)}]
+      lappend guards [odb::dbObstruction_create $block $layer $gx0 $gy0 $gx1 $gy1]
+      puts [format "route eco: %s guarded on %s from (%.3f, %.3f) to (%.3f, %.3f) um" [$net getName] \
+        $layer_name [expr {$gx0 / double($micron)}] [expr {$gy0 / double($micron)}] \
+        [expr {$gx1 / double($micron)}] [expr {$gy1 / double($micron)}]]
+    }
+  }
+  return $guards
+}
+
 # one round: the named nets' wires go, and the router routes them again
 proc route_again {block names drc_report} {
   foreach name $names {
@@ -225,12 +290,14 @@ set markers_after $markers_before
 for {set round 1} {$round <= $rounds && $markers_after > 0} {incr round} {
   set round_report [file rootname $eco_report]_$round.rpt
   set names [with_tile_edge_nets $block $names $m2 $half $cell]
-  set marker_guards [macro_marker_guards $block $macro_markers]
+  lassign $guarded_markers macro_markers supply_markers
+  set marker_guards [concat [macro_marker_guards $block $macro_markers] \
+    [supply_marker_guards $block $supply_markers]]
   route_again $block $names $round_report
   foreach guard $marker_guards {
     odb::dbObstruction_destroy $guard
   }
-  lassign [read_markers $block $round_report] markers_after names macro_markers
+  lassign [read_markers $block $round_report] markers_after names guarded_markers
   puts "route eco: round $round left $markers_after markers"
 }
 foreach guard $guards {
