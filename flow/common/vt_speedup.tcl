@@ -92,7 +92,18 @@ if {$corner eq "slow"} {
     # A clock gate whose enable misses setup takes SLVT itself, which cuts the enable's setup
     # time. On the eighteenth run the FIFO's gates sit 177 ps early in the tree, and their
     # enables from flit_valid missed by 3.3 ps with every cell of the path already SLVT; the
-    # gates' faster flavour gave +15.8 ps, and hold at FF stayed at +2.2 ps.
+    # gates' faster flavour gave +15.8 ps. Every gate on the same clock net takes it too, since
+    # the faster gate also clocks its registers earlier: with three of the six FIFO gates
+    # swapped, a scan path between two entries missed hold at FF by 0.64 ps, and with all six
+    # hold stayed at +2.2 ps.
+    foreach name [dict keys $gates] {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          dict set gates [[$iterm getInst] getName] 1
+        }
+      }
+    }
     foreach name [dict keys $gates] {
       set inst [$block findInst $name]
       if {[dict exists $swaps $name]} continue
