@@ -23,11 +23,14 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# cfg_rst_n into clk_core
-# The pin also reaches a two-stage synchronizer in clk_core, which holds off
-# register accesses while clk_cfg is in reset. Its first stage takes the level
-# at any time, so no clk_core path is timed from the pin.
-set_false_path -from [get_ports cfg_rst_n] -to [get_clocks clk_core]
+# cfg_rst_n, an asynchronous input
+# The pin reaches two register pairs: the clk_cfg reset's port and local
+# registers, and a two-stage synchronizer in clk_core, which holds off register
+# accesses while clk_cfg is in reset, clk_cfg stopped or not. Either first stage
+# may take the level at any time, so the pin has no port delay, and its paths to
+# both clocks are bounded to one clk_core period with no hold relation.
+set_max_delay 889 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {clk_core clk_cfg}]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks {clk_core clk_cfg}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -58,8 +61,8 @@ set_input_delay {*}$core -max 445 [get_ports ack_*]
 set_input_delay {*}$core -min 0 [get_ports ack_*]
 
 # register port
-set_input_delay {*}$cfg -max 5000 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_rst_n}]
-set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_rst_n}]
+set_input_delay {*}$cfg -max 5000 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_output_delay {*}$cfg -max 5000 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata*}]
 

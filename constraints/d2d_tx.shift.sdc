@@ -19,11 +19,14 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# cfg_rst_n into clk_core
-# The pin also reaches a two-stage synchronizer in clk_core, which holds off
-# register accesses while clk_cfg is in reset. Its first stage takes the level
-# at any time, so no clk_core path is timed from the pin.
-set_false_path -from [get_ports cfg_rst_n] -to [get_clocks clk_core]
+# cfg_rst_n, an asynchronous input
+# The pin reaches two register pairs: the clk_cfg reset's port and local
+# registers, and a two-stage synchronizer in clk_core, which holds off register
+# accesses while clk_cfg is in reset, clk_cfg stopped or not. Either first stage
+# may take the level at any time, so the pin has no port delay, and its paths to
+# both clocks are bounded to one clk_core period with no hold relation.
+set_max_delay 889 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {clk_core clk_cfg}]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks {clk_core clk_cfg}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -37,7 +40,7 @@ set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]
 
 # ports, on the clock of the logic behind them
-set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_rst_n scan_in[20]}]
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[20]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[20]}]
 set core_inputs [get_ports {fab_valid* fab_flit* phy?_lane_good* ack_* rst_n scan_in[19:0]}]
 set core_outputs [get_ports {fab_ready* phy?_lane[*] phy?_lane_active* scan_out[19:0]}]

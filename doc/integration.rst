@@ -295,7 +295,8 @@ uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation.
    ``rst_n``                                           in        clk_core   400 ps
    ``scan_in[19:0]``, ``scan_out[19:0]``               in, out   clk_core   445 ps
    ``cfg_req``, ``cfg_we``, ``cfg_addr``,              in        clk_cfg    5 ns
-   ``cfg_wdata``, ``cfg_rst_n``
+   ``cfg_wdata``
+   ``cfg_rst_n``                                       in        none       889 ps bound
    ``cfg_ack``, ``cfg_rdata``                          out       clk_cfg    5 ns
    ``scan_in[20]``, ``scan_out[20]``                   in, out   clk_cfg    445 ps
    =================================================== ========= ========== =======
@@ -304,9 +305,12 @@ In shift mode every port takes 4 ns of the 10 ns period on the clock of the
 logic behind it, and ``scan_en`` is held high. Paths between ``clk_cfg`` and
 ``clk_core`` are bounded to 889 ps in both directions and have no hold check,
 because the handshake holds the data (Utiel-D2D interface, section Register
-port). ``cfg_rst_n`` also reaches a two-stage synchronizer in ``clk_core``,
-and no path from the pin to ``clk_core`` is timed. The partition's own budgets are given in the Utiel-D2D transmit bridge
-specification, section Timing budgets.
+port). ``cfg_rst_n`` is an asynchronous input: it reaches the port register of
+the ``clk_cfg`` reset, which the register after it resolves, and a two-stage
+synchronizer in ``clk_core``. It has no port delay, and its paths to both
+clocks are bounded to 889 ps from the pin, with no hold check, so that the pin
+may change at any time against either clock. The partition's own budgets are
+given in the Utiel-D2D transmit bridge specification, section Timing budgets.
 
 Estimates
 ---------

@@ -13,12 +13,63 @@ foreach line [split $text \n] {
     }
 }
 
-# unconstrained endpoints, missing port delays, unclocked registers, loops
+# unclocked registers, clocks and loops
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks -no_output_delay
 set text [string trim [sta::redirect_string_end]]
 if {$text ne ""} {
     lappend failures "check_setup: $text"
+}
+
+# the names that check_setup lists under its warning
+proc check_setup_list {flag} {
+    sta::redirect_string_begin
+    check_setup -verbose $flag
+    set names {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[string match "Warning:*" $line]} continue
+        set name [string trim $line]
+        if {$name ne ""} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# An input without a port delay, and an endpoint that check_setup finds unconstrained, pass
+# only where a set_max_delay bounds their paths: an asynchronous input is timed by its bound
+# alone. Each such endpoint needs a bounded path and no path without a bound, and each such
+# input a bounded path; an endpoint behind the input that no bound reaches is listed as
+# unconstrained and fails as such (seen on a trial SDC that bounded cfg_rst_n into clk_core
+# alone: the clk_cfg reset's port register failed).
+proc bounded_ends {args} {
+    set bounded 0
+    set unbounded 0
+    foreach end [find_timing_paths {*}$args -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint -unconstrained] {
+        if {[$end is_path_delay]} {
+            incr bounded
+        } else {
+            incr unbounded
+        }
+    }
+    return [list $bounded $unbounded]
+}
+foreach pin [check_setup_list -unconstrained_endpoints] {
+    lassign [bounded_ends -to [get_pins $pin]] bounded unbounded
+    if {!$bounded || $unbounded} {
+        lappend failures "unconstrained endpoint $pin: $bounded paths bounded by set_max_delay, $unbounded not"
+    } else {
+        puts "placement check: $pin is timed by set_max_delay alone"
+    }
+}
+foreach port [check_setup_list -no_input_delay] {
+    lassign [bounded_ends -from [get_ports $port]] bounded unbounded
+    if {!$bounded || $unbounded} {
+        lappend failures "input $port without set_input_delay: $bounded paths bounded by set_max_delay, $unbounded not"
+    } else {
+        puts "placement check: input $port is timed by set_max_delay alone"
+    }
 }
 
 # macros inside the core, on the grid, apart and fixed
