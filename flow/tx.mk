@@ -91,7 +91,7 @@ tx-route: tx-cts
 
 tx-finish: tx-route
 	$(TX_STAMP) $(TX_STAMPS)/finish --outputs $(TX_RESULTS)/6_final.odb $(TX_RESULTS)/6_final.gds \
-		--inputs $(TX_STAMPS)/route flow/common/vt_speedup.tcl flow/common/vt_hold.tcl \
+		--inputs $(TX_STAMPS)/route flow/common/vt_speedup.tcl flow/common/vt_hold.tcl flow/d2d_tx/slew_eco.tcl \
 		-- $(TX_MAKE) tx-run-finish
 
 # the top's step of CI, after the partition's floorplan: its constraints on the netlist, then its floorplan
@@ -183,7 +183,20 @@ tx-run-finish:
 		VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
 	if [ -s $(TX_RESULTS)/5_route_vt.speedup ] || [ -s $(TX_RESULTS)/5_route_vt.slowdown ]; then \
 		mv $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
+	rm -f $(TX_RESULTS)/5_route_slew.odb
+	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_tx/slew_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco \
+		ECO_INPUT_ODB=$(TX_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TX_RESULTS)/5_route_slew.odb ECO_SPEF=$(TX_RESULTS)/6_final.spef \
+		ECO_SDC=$(CURDIR)/$(TX_FUNC_SDC) ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=$(TX_SLEW_ECO_MARGIN) \
+		ECO_GROUP_LOADS=$(TX_SLEW_ECO_LOADS) ECO_BUFFER=$(TX_SLEW_ECO_BUFFER)
+	if [ -f $(TX_RESULTS)/5_route_slew.odb ]; then \
+		mv $(TX_RESULTS)/5_route_slew.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	$(TX_ORFS) do-gds
+
+# Slew misses that routing shows on nets with many loads are repaired last, by buffers that
+# split the loads (flow/d2d_tx/slew_eco.tcl); pins within the margin of the 0.32 ns limit count.
+TX_SLEW_ECO_MARGIN = 10
+TX_SLEW_ECO_LOADS = 24
+TX_SLEW_ECO_BUFFER = BUFx4f_ASAP7_75t_L
 
 # the routed layout picture in runs/ is written by this target
 tx-picture: tx-finish

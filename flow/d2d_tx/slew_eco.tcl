@@ -1,0 +1,170 @@
+# Slew repair on the routed database
+#
+# A data net with many loads in the spine's dense rows can be routed mostly on M2 and M3, whose
+# resistance the estimates before routing do not show. On the seventeenth run net6673 (a BUFx10
+# with 82 loads over 25 x 13 um) read under 0.16 ns at its farthest load on placement estimates
+# and under the limit on global-route wires, and came out of routing with 100 um of M2 and M3
+# and 277 vias: 0.317 ns at SS and 0.335 ns at FF against the limit of 0.32 ns (22 pins over
+# at FF). Each net with a pin over the limit less ECO_SLEW_MARGIN percent, at either corner,
+# and more than ECO_GROUP_LOADS loads has its loads split by location into groups of at most
+# that many, and each group is driven by a buffer of its own at the group's centre. Only the
+# new buffers are legalised; the nets whose pins changed are routed again, and every other
+# wire stays. On the seventeenth run's database this put 30 buffers on 8 nets, and the router
+# ended with 0 markers.
+set input $::env(ECO_INPUT_ODB)
+set output $::env(ECO_OUTPUT_ODB)
+set margin $::env(ECO_SLEW_MARGIN)
+set group_loads $::env(ECO_GROUP_LOADS)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  error "slew eco: no master $::env(ECO_BUFFER)"
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# the limit is the libraries' 0.32 ns; a tighter one in this session lists the pins within the margin
+set limit $::env(ECO_SLEW_LIMIT)
+puts "slew eco: [sta::max_slew_violation_count] pins over the limit"
+set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set text [sta::redirect_string_end]
+set nets {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "slew eco: [llength $pin] pins found for $name"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] ne "SIGNAL"} {
+    error "slew eco: [$net getName] at $name is a [$net getSigType] net"
+  }
+  dict lappend nets [$net getName] $slew
+}
+puts "slew eco: [dict size $nets] nets with pins within $margin% of the limit"
+if {![dict size $nets]} {
+  puts "slew eco: nothing to repair, no database written"
+  exit
+}
+
+# loads split in halves across the longer side of their box until each half is small enough
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_loads [lrange $sorted $half end] $size]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set new_buffers {}
+set touched {}
+set count 0
+foreach name [lsort [dict keys $nets]] {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set worst [tcl::mathfunc::max {*}[dict get $nets $name]]
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    puts "slew eco: $name left as it is ($worst ps): it has a port or no driving cell"
+    continue
+  }
+  # a net with few loads has a long wire, which a buffer beside its loads does not shorten
+  if {[llength $loads] <= $group_loads} {
+    puts "slew eco: $name left as it is ($worst ps): [llength $loads] loads"
+    continue
+  }
+  set groups [split_loads $loads $group_loads]
+  puts [format "slew eco: %s (%s, %d loads, worst %s ps) split into %d groups" $name \
+    [[[$driver getInst] getMaster] getName] [llength $loads] \
+    $worst [llength $groups]]
+  lappend touched $net
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $buffer_master "slew_eco_buffer_$count"]
+    set branch [odb::dbNet_create $block "slew_eco_net_$count"]
+    $branch setSigType SIGNAL
+    incr count
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend new_buffers $buffer
+    lappend touched $branch
+  }
+}
+if {![llength $new_buffers]} {
+  puts "slew eco: nothing to repair, no database written"
+  exit
+}
+global_connect
+
+# only the new buffers move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_slew_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_slew_eco.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+set stream [open $::env(REPORTS_DIR)/5_slew_eco_drc.rpt]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+puts "slew eco: [llength $new_buffers] buffers on [expr {[llength $touched] - [llength $new_buffers]}] nets, $markers router markers"
+if {$markers} {
+  error "slew eco: $markers router markers after the repair"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $output
