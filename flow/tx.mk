@@ -187,14 +187,16 @@ tx-run-finish:
 	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_tx/slew_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco \
 		ECO_INPUT_ODB=$(TX_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TX_RESULTS)/5_route_slew.odb ECO_SPEF=$(TX_RESULTS)/6_final.spef \
 		ECO_SDC=$(CURDIR)/$(TX_FUNC_SDC) ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=$(TX_SLEW_ECO_MARGIN) \
-		ECO_GROUP_LOADS=$(TX_SLEW_ECO_LOADS) ECO_BUFFER=$(TX_SLEW_ECO_BUFFER)
+		ECO_GROUP_LOADS=$(TX_SLEW_ECO_LOADS) ECO_BUFFER=$(TX_SLEW_ECO_BUFFER) ECO_REPEATER_SPACING=$(TX_SLEW_ECO_SPACING)
 	if [ -f $(TX_RESULTS)/5_route_slew.odb ]; then \
 		mv $(TX_RESULTS)/5_route_slew.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	$(TX_ORFS) do-gds
 
 # Slew misses that routing shows on nets with many loads are repaired last, by buffers that
-# split the loads (flow/d2d_tx/slew_eco.tcl); pins within the margin of the 0.32 ns limit count.
+# split the loads, or by repeaters on a long net with a port or few loads (flow/d2d_tx/slew_eco.tcl);
+# pins within the margin of the 0.32 ns limit count.
 TX_SLEW_ECO_MARGIN = 10
+TX_SLEW_ECO_SPACING = 100
 TX_SLEW_ECO_LOADS = 24
 TX_SLEW_ECO_BUFFER = BUFx4f_ASAP7_75t_L
 

@@ -10,7 +10,7 @@
 # that many, and each group is driven by a buffer of its own at the group's centre. Only the
 # new buffers are legalised; the nets whose pins changed are routed again, and every other
 # wire stays. On the seventeenth run's database this put 30 buffers on 8 nets, and the router
-# ended with 0 markers.
+# ended with 0 markers. Nets with a port or few loads over the limit get repeaters instead.
 set input $::env(ECO_INPUT_ODB)
 set output $::env(ECO_OUTPUT_ODB)
 set margin $::env(ECO_SLEW_MARGIN)
@@ -42,11 +42,14 @@ set text [sta::redirect_string_end]
 set nets {}
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
-  set pin [get_pins $name]
-  if {[llength $pin] != 1} {
-    error "slew eco: [llength $pin] pins found for $name"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  } elseif {[$block findBTerm $name] ne "NULL"} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    error "slew eco: no pin or port $name"
   }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[$net getSigType] ne "SIGNAL"} {
     error "slew eco: [$net getName] at $name is a [$net getSigType] net"
   }
@@ -93,13 +96,65 @@ foreach name [lsort [dict keys $nets]] {
     lappend loads [list $iterm $x $y]
   }
   set worst [tcl::mathfunc::max {*}[dict get $nets $name]]
-  if {$driver eq "" || [llength [$net getBTerms]]} {
-    puts "slew eco: $name left as it is ($worst ps): it has a port or no driving cell"
+  if {$driver eq ""} {
+    puts "slew eco: $name left as it is ($worst ps): no driving cell"
     continue
   }
-  # a net with few loads has a long wire, which a buffer beside its loads does not shorten
-  if {[llength $loads] <= $group_loads} {
-    puts "slew eco: $name left as it is ($worst ps): [llength $loads] loads"
+
+  # A net with a port or few loads is slow for its long wire, which a buffer beside the loads
+  # does not shorten. One over the limit gets repeaters along the line from its driver to its
+  # port or its loads' centre, one for every ECO_REPEATER_SPACING um, and the last drives the
+  # net. On the eighteenth run scan_out[19] was driven from its chain's end at the top edge to
+  # its pin on the bottom edge, 250 um away, and read 0.478 ns.
+  if {[llength [$net getBTerms]] || [llength $loads] <= $group_loads} {
+    if {$worst <= $limit} {
+      puts "slew eco: $name left as it is ($worst ps): [llength $loads] loads, under the limit"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    if {[llength [$net getBTerms]]} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set x1 [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+      set y1 [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+    }
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($micron)}]
+    set repeaters [expr {max(1, int($distance / $::env(ECO_REPEATER_SPACING)))}]
+    puts [format "slew eco: %s (%s, %d loads, worst %s ps, %.0f um) gets %d repeaters" $name \
+      [[[$driver getInst] getMaster] getName] [llength $loads] $worst $distance $repeaters]
+    set feed [odb::dbNet_create $block "slew_eco_net_$count"]
+    $feed setSigType SIGNAL
+    $driver disconnect
+    $driver connect $feed
+    lappend touched $feed $net
+    for {set index 1} {$index <= $repeaters} {incr index} {
+      set x [expr {round($x0 + ($x1 - $x0) * $index / double($repeaters + 1))}]
+      set y [expr {round($y0 + ($y1 - $y0) * $index / double($repeaters + 1))}]
+      # off a partition, to its nearer side
+      foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set bounds [$macro getBBox]
+        if {$x > [$bounds xMin] && $x < [$bounds xMax] && $y > [$bounds yMin] && $y < [$bounds yMax]} {
+          set x [expr {$x - [$bounds xMin] < [$bounds xMax] - $x ? [$bounds xMin] - $micron : [$bounds xMax] + $micron}]
+        }
+      }
+      set buffer [odb::dbInst_create $block $buffer_master "slew_eco_buffer_$count"]
+      incr count
+      $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      if {$index == $repeaters} {
+        [$buffer findITerm Y] connect $net
+      } else {
+        set feed [odb::dbNet_create $block "slew_eco_net_$count"]
+        $feed setSigType SIGNAL
+        [$buffer findITerm Y] connect $feed
+        lappend touched $feed
+      }
+      lappend new_buffers $buffer
+    }
     continue
   }
   set groups [split_loads $loads $group_loads]
@@ -159,7 +214,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_slew_eco_drc.rpt \
 set stream [open $::env(REPORTS_DIR)/5_slew_eco_drc.rpt]
 set markers [regexp -all {violation type:} [read $stream]]
 close $stream
-puts "slew eco: [llength $new_buffers] buffers on [expr {[llength $touched] - [llength $new_buffers]}] nets, $markers router markers"
+puts "slew eco: [llength $new_buffers] buffers, [llength [lsort -unique $touched]] nets routed again, $markers router markers"
 if {$markers} {
   error "slew eco: $markers router markers after the repair"
 }
