@@ -52,3 +52,5 @@ tx_fifteenth_run,d2d_tx,sign-off (fanout limit 100 at the placement repair; deve
 tx_sixteenth_run,d2d_tx,sign-off and release run (late spine register buffers moved up the tree; make signoff from a fresh clone of 6ea7f2b; SIGNOFF PASS at both levels),15.0,0,2.5,0,0 router markers,7137,runs/tx_sixteenth_run.rst
 d2d_link_seventeenth_run,d2d_link,sign-off (repaired RTL; make signoff from a fresh clone of 11775ac; route repair of 96 nets; SIGNOFF FAIL on routing and setup),-8.3,-21.9,1.5,0,1 router marker (M4 short at an SRAM pin),3971,runs/tx_seventeenth_run.rst
 tx_seventeenth_run,d2d_tx,sign-off (repaired RTL; top at f8362f9 on the partition final views; SIGNOFF FAIL on FF slews and the partition level; cfg_rst_n bound open),11.0,0,7.2,0,0 router markers,7167,runs/tx_seventeenth_run.rst
+d2d_link_eighteenth_run,d2d_link,sign-off (setup margin 15 ps; clock gates to SLVT on the routed database; route repair with M5 and supply guards; flow of 5442eed; SIGNOFF OPEN on routing),11.8,0,5.0,0,3 router markers (1 read by sign-off) at the strap column in the spine-corner pin band,3972,runs/tx_eighteenth_run.rst
+tx_eighteenth_run,d2d_tx,sign-off (cfg_rst_n bounded as an asynchronous input; slew repair by load splitting and repeaters; flow of 8d7d3ce on the partition's eighteenth-run views; SIGNOFF OPEN on the level below only),17.9,0,7.8,0,0 router markers,7120,runs/tx_eighteenth_run.rst

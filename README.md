@@ -22,12 +22,11 @@ Status
 off at both levels, and the table below gives its figures, from its release run, the sixteenth
 (runs/tx_sixteenth_run.rst and runs/release_1_0.rst). Since then the RTL of both levels has been
 repaired for the port-level findings P1 to P5 of the design review (commit `11775ac`), and the
-seventeenth run laid both levels out again (runs/tx_seventeenth_run.rst). On that run the
-partition fails sign-off on one router marker (an M4 short at an SRAM pin) and on setup by
-8.28 ps at SS, and the top's new crossing from the `cfg_rst_n` pin into `clk_core` has a false
-path, where sign-off asks for a bound. The top, laid out on the repaired partition's views,
-meets setup and hold and has no router marker, but 22 pins exceed the slew limit at FF. These
-items stand in `signoff/pending`.
+eighteenth run laid both levels out again (runs/tx_eighteenth_run.rst). On that run the
+partition's sign-off says SIGNOFF OPEN: every check passes but routing, where 3 router markers
+(one read by sign-off) remain beside the via stacks of a core strap in the spine-corner band of
+port registers. The top's sign-off says SIGNOFF OPEN: it passes every check of its own, and its
+check of the level below is open with the partition's. The open item stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,35 +60,32 @@ items stand in `signoff/pending`.
 | scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | sixteenth run (`make scan-shift`) |
 | no unknown control output after reset | none | passes | sixteenth run (`make reset-x`) |
 
-The seventeenth run's figures of both levels, against the same limits:
+The eighteenth run's figures of both levels, against the same limits:
 
-| target | limit | seventeenth run |
+| target | limit | eighteenth run |
 |---|---|---|
 | partition cells | plan 23,000, ceiling 46,000 | 23,561 at synthesis |
-| partition setup and hold slack | not negative | setup -8.28 ps at SS (3 endpoints behind `flit_valid`), hold +1.5 ps at FF |
-| routing | no violation | 1 router marker |
-| static IR drop, partition | 1% | 0.45% |
-| port skew, partition | 44.4 ps | 31.1 ps |
-| clock pin slew, partition | 60 ps | 44.7 ps |
-| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 |
-| line and branch coverage, partition | 90% | 99.40% and 99.17% |
-| mutants and coverage, top (bench on the repaired RTL) | as above | 28 of 30, 20 of 20; 99.76% and 99.65% |
-| top setup and hold slack | not negative | setup +11.0 ps at SS, hold +7.2 ps at FF |
+| partition setup and hold slack | not negative | setup +11.8 ps at SS, hold +5.0 ps at FF, both modes |
+| partition routing | no violation | 3 router markers, one read by sign-off (open) |
+| static IR drop, partition | 1% | 0.39% VDD, 0.45% VSS |
+| port skew and clock pin slew, partition | 44.45 ps, 60 ps | 41.9 ps, 40.0 ps |
+| mutants and coverage, partition | 26 of 30, 14 of 20 control; 90% | 26 of 30, 19 of 20; 99.40% and 99.17% |
+| top's own cells | plan 44,000, ceiling 88,000 | 43,211 at synthesis |
+| top setup and hold slack | not negative | setup +17.9 ps at SS, hold +7.8 ps at FF, both modes |
 | top routing | no violation | 0 router markers |
-| slews, top | at most 0.32 ns | 22 pins over at FF (worst 0.3345 ns), none at SS or TT |
-| top static IR drop | 2% | 1.945% |
-| port skew and clock pin slew, top | 44.4 ps, 60 ps | 29.6 ps, 43.4 ps |
-| flat timing over both levels | no negative slack | setup +11.0 ps at SS, hold +13.6 ps at SS and +2.1 ps at FF, both modes |
-| tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 7.4 ps at SS and 4.5 ps at FF; 446.7 ps; 64.0 ps and 47.6 ps |
-| hold buffers and SLVT share | under 10%, at most 28% | 6.33%, 15.65% |
-| partition utilization, channels | 53%, 10 um | 52.74%, 9.720 um |
-| summed static drop | 3% per rail | 2.317% VDD, 2.395% VSS |
-| scan shift, four-state reset check | every chain, none unknown | pass, pass in both reset orders |
+| slews, top | at most 0.32 ns | none over; worst 0.3092 ns at SS, 0.2717 ns at FF |
+| top static IR drop | 2% | 1.925% VDD, 1.946% VSS |
+| port skew and clock pin slew, top | 44.45 ps, 60 ps | 17.6 ps, 43.4 ps |
+| mutants and coverage, top | as above | 28 of 30, 20 of 20; 99.76% and 99.65% |
+| flat timing over both levels | no negative slack | setup +17.9 ps at SS; hold +27.6 ps at SS and +5.0 ps at FF; both modes |
+| tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 4.1 ps at SS and 3.3 ps at FF; 437.1 ps; 64.4 ps and 57.0 ps |
+| hold buffers and SLVT share | under 10%, at most 28% | 6.23%, 15.71% |
+| partition utilization, channels, summed drop | 53%, 10 um, 3% per rail | 52.74%, 9.720 um, 2.318% VDD and 2.392% VSS |
+| top drop with the partitions' power map | 2% | 1.291% VDD, 1.201% VSS |
+| scan shift, four-state reset check | every chain, none unknown | 25 chains pass; pass in all three reset orders |
 
-The partition's figures come from its sign-off on the partition flow of `8e00d8f`, and the
-top's from its sign-off and the project's checks at `f8362f9` (runs/flat_timing_seventeenth.rst
-for flat timing). The top's drop with the partitions' power map is 1.291% VDD and 1.201% VSS
-(limit 2%, `make check-top-drop`).
+The partition's figures come from its sign-off on the flow of `5442eed`, and the top's from its
+sign-off and the project's checks on the flow of `8d7d3ce` (runs/tx_eighteenth_run.rst).
 `runs/signoff.csv` holds the figures of the last sign-off run of each level, written by
 `signoff run --record`.
 
@@ -102,15 +98,23 @@ CI); the RTL of both levels, frozen at `11775ac` after the repairs of findings P
 (Utiel-D2D transmit bridge specification, section RTL freeze), with `make ingress-equiv`
 still proving the ingress equivalent to the first freeze's with its new port reset input tied
 high; the testbench, with a case for each of P1 to P5 that fails on the release 1.0 RTL;
-mutants and coverage at both levels; the four-state reset check in both reset orders; the
-project's own checks, each seen to fail on a planted fault (`make checks-selftest`, `make
+mutants and coverage at both levels; the four-state reset check in three reset orders (both
+resets together, `rst_n` released first, and `clk_cfg` stopped until after `rst_n` ends), the
+last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; the project's
+own checks, each seen to fail on a planted fault (`make checks-selftest`, `make
 scan-shift-selftest`); release 1.0, signed off with every project check on the sixteenth run,
 and its hand-off views.
 
-Open: sign-off of the repaired design. The rows in `signoff/pending` are the partition's last
-router marker and setup miss and the top's `cfg_rst_n` crossing bound. The top adds its FF slews and, through the partition, its check of the level below. The limits of
-what sign-off checks and the two known weaknesses of the frozen RTL are listed below. The model
-of the link protocol does not cover a stripe table applied during the restart (finding P2).
+Open: sign-off of the repaired design. The one row in `signoff/pending` is the partition's
+routing: its full route leaves markers beside the via stacks of the core strap at x 109.5 um in
+the densest band of port registers, and the route repair's rounds move them between nets but do
+not clear them. The fix belongs in the partition's floorplan (no strap via stack within that
+band, or a placement keep-out beside the strap there) and needs the partition laid out again
+from its floorplan. The top passes every check of its own, and its check of the level below is
+open with the partition. The limits of what sign-off checks and the two known weaknesses of
+the frozen RTL are listed below. The model of the link protocol does not cover a stripe table
+applied during the restart (finding P2). The hand-off views and `signoff run --release` were
+not run on this design.
 
 The classes of the closure work stand as follows:
 
@@ -132,21 +136,27 @@ Weaknesses found while writing the interface's outcomes, documented there and le
 frozen RTL: on `rst_n`, `phyN_lane_active` falls one cycle before the lanes go to zero, and a
 `RETURN` write in the cycle its return sequence starts runs a second sequence. The testbench
 cannot reproduce a `clk_cfg` stopped through power-up (finding P4), because Verilator starts
-from zeros, and the four-state reset check sees that case only through the register unit's
-access strobes, since Icarus takes an unknown condition as false.
+from zeros. The four-state reset check runs that case from an unknown state, and sees it
+through the outputs and the register unit's access strobes, since Icarus takes an unknown
+condition as false. In that run the acknowledge level stays unknown until `clk_cfg` runs, which
+does no harm because no access is taken, and no check holds it.
 
 Flat timing reads one SPEF over both levels (`scripts/flat_spef.py`) and stops if any driver
 with loads is unannotated. Before the twelfth run it read each partition copy's SPEF beside the
 top's, so a net crossing a partition's edge kept the top's wires only.
 
-The finish step repairs setup and slews by swapping cells to SLVT and hold by swapping them to
-slower flavours, which needs no routing. A routed-database repair that adds or resizes cells is
-not part of the top's flow: on the partition (runs/d2d_link_sixth_pass.rst), on the top's
-twelfth run (runs/tx_twelfth_run.rst) and on the fourteenth run's trial the router, started on
-the repaired database, either did not converge or reworked nets it was not asked to touch. The
-partition's route repair moves no cell: it routes again the nets of the full route's markers
-and every net whose M2 wire stops on a global routing cell line inside a pin, with the first
-M3 track beside each SRAM's pin edge obstructed while the router runs. Release 1.0's repair,
+The finish step repairs setup and slews by swapping cells to SLVT, clock gates whose enable
+misses setup included (with every gate on the same clock net), and hold by swapping cells to
+slower flavours, which needs no routing. A routed-database repair that resizes cells or moves
+existing ones is not part of the flow: on the partition (runs/d2d_link_sixth_pass.rst), on the
+top's twelfth run (runs/tx_twelfth_run.rst) and on the fourteenth run's trial the router,
+started on the repaired database, either did not converge or reworked nets it was not asked to
+touch. The top's last step adds buffers only: it splits the loads of nets with many loads whose
+routed slew comes within 10% of the limit, legalises the new buffers alone and routes the
+touched nets again (runs/tx_eighteenth_run.rst). The partition's route repair moves no cell: it
+routes again the nets of the full route's markers and every net whose M2 wire stops on a global
+routing cell line inside a pin, with the first M3 track beside each SRAM's pin edge obstructed
+while the router runs, and M5 at an SRAM pin and the supply shapes beside a marker guarded. Release 1.0's repair,
 which named the nets of that netlist's markers, is kept as `eco/d2d_link_route_eco.tcl`, outside
 the build and CI. It runs at `505e1e5`, where it is `flow/d2d_link/route_eco.tcl`.
 
