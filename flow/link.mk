@@ -32,6 +32,7 @@ link-synth:
 link-floorplan: link-synth
 	$(LINK_STAMP) $(LINK_STAMPS)/floorplan --outputs $(LINK_RESULTS)/2_floorplan.odb \
 		--inputs $(LINK_STAMPS)/synth scripts/floorplan_link.py flow/d2d_link/tapcell.tcl flow/d2d_link/pdn.tcl \
+		flow/d2d_link/pdn_post.tcl \
 		-- $(LINK_MAKE) link-run-floorplan
 
 link-gpl: link-floorplan
@@ -51,12 +52,12 @@ link-cts: link-place
 		-- $(LINK_MAKE) link-run-cts
 
 link-route: link-cts
-	$(LINK_STAMP) $(LINK_STAMPS)/route --outputs $(LINK_RESULTS)/5_route.odb \
-		--inputs $(LINK_STAMPS)/cts flow/d2d_link/global_route_pre.tcl flow/common/vt_recover.tcl \
+	$(LINK_STAMP) $(LINK_STAMPS)/route --outputs $(LINK_RESULTS)/5_2_route.odb \
+		--inputs $(LINK_STAMPS)/cts flow/d2d_link/global_route_pre.tcl \
 		-- $(LINK_MAKE) link-run-route
 
 link-eco: link-route
-	$(LINK_STAMP) $(LINK_STAMPS)/eco --outputs $(LINK_RESULTS)/5_route.odb $(LINK_REPORTS)/5_route_eco_drc.rpt \
+	$(LINK_STAMP) $(LINK_STAMPS)/eco --outputs $(LINK_RESULTS)/5_4_vt_recover.odb $(LINK_REPORTS)/5_route_eco_drc.rpt \
 		--inputs $(LINK_STAMPS)/route flow/d2d_link/route_eco.tcl flow/common/vt_recover.tcl \
 		-- $(LINK_MAKE) link-run-eco
 
@@ -99,32 +100,32 @@ link-run-place:
 link-run-cts:
 	$(LINK_ORFS) do-cts
 
-# the SLVT share is brought under the specification's 28% on the routed database, where the
-# three flavours of a cell share one footprint; the finish step reads the swapped 5_route.odb
+# the route repair that follows reads the router's own database, 5_2_route.odb
 link-run-route:
 	$(LINK_ORFS) do-route
-	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
-		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \
-		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
 # The full route leaves markers beside SRAM pin edges and among the pin registers; their nets
 # are routed again on the router's database (flow/d2d_link/route_eco.tcl,
-# runs/tx_seventeenth_run.rst), and the SLVT share is brought back as after the route. The
+# runs/tx_seventeenth_run.rst), and the SLVT share is then brought under the specification's
+# 28% on the repaired database, where the three flavours of a cell share one footprint. The
 # repair runs at the flow's thread count, like the full route, since the router's result
 # depends on the count.
 link-run-eco:
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_link/route_eco.tcl RUN_LOG_NAME_STEM=5_route_eco \
 		ECO_INPUT_ODB=$(LINK_RESULTS)/5_2_route.odb ECO_OUTPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
-		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route.odb \
+		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_4_vt_recover.odb \
 		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
 # Setup misses that extraction shows are repaired on the routed database by swapping cells of
 # the failing paths to SLVT, which shares the footprint, so routing stays (flow/common/vt_speedup.tcl);
 # swaps on paths that then miss hold at the fast corner are taken back. A repair that adds or
 # moves cells was tried and left out: the router, started on the routed database, did not
-# converge (see the partition's fifth pass record).
+# converge (see the partition's fifth pass record). The swaps go to 5_route.odb, which the
+# finish step reads, so every run of this step starts again from the repaired route
+# (5_4_vt_recover.odb) and gives the same result.
 link-run-finish:
+	cp -f $(LINK_RESULTS)/5_4_vt_recover.odb $(LINK_RESULTS)/5_route.odb
 	$(LINK_ORFS) do-finish
 	rm -f $(LINK_RESULTS)/5_route_vt.odb $(LINK_RESULTS)/5_route_vt.speedup
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_slow VT_CORNER=slow \

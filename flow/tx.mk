@@ -84,7 +84,7 @@ tx-cts: tx-place
 		-- $(TX_MAKE) tx-run-cts
 
 tx-route: tx-cts
-	$(TX_STAMP) $(TX_STAMPS)/route --outputs $(TX_RESULTS)/5_route.odb \
+	$(TX_STAMP) $(TX_STAMPS)/route --outputs $(TX_RESULTS)/5_4_vt_recover.odb \
 		--inputs $(TX_STAMPS)/cts flow/d2d_tx/global_route_pre.tcl flow/d2d_tx/global_route_post.tcl \
 		flow/d2d_tx/edge_margin.tcl flow/common/vt_recover.tcl \
 		-- $(TX_MAKE) tx-run-route
@@ -156,7 +156,7 @@ tx-run-cts:
 tx-run-route:
 	$(TX_ORFS) do-route
 	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_4_vt_recover \
-		VT_INPUT_ODB=$(TX_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_route.odb \
+		VT_INPUT_ODB=$(TX_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_4_vt_recover.odb \
 		VT_SPEF=none VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
 # Setup misses that extraction shows are repaired on the routed database by swapping cells of
@@ -165,8 +165,11 @@ tx-run-route:
 # moves cells was tried and left out: the router, started on the routed database, did not
 # converge (see the partition's fifth pass record). Hold misses left at the fast corner are then
 # repaired the other way, by slower flavours on their paths, each kept only where setup still
-# holds at the slow corner (flow/common/vt_hold.tcl).
+# holds at the slow corner (flow/common/vt_hold.tcl). The swaps and the slew repair go to
+# 5_route.odb, which the finish step reads, so every run of this step starts again from the
+# route (5_4_vt_recover.odb) and gives the same result.
 tx-run-finish:
+	cp -f $(TX_RESULTS)/5_4_vt_recover.odb $(TX_RESULTS)/5_route.odb
 	$(TX_ORFS) do-finish
 	rm -f $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route_vt.speedup $(TX_RESULTS)/5_route_vt.slowdown
 	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_slow VT_CORNER=slow \

@@ -21,7 +21,8 @@ M4_OFFSET = 0.012
 PIN_SIZE = (0.096, 0.024)
 FLIT_REACH = 25.0
 PORT_REACH = 10.0
-REGION_DEPTH = {"flit": 20.0, "port": 5.0}
+# the spine regions hold a cell-free column under a strap pair (flow/d2d_link/pdn_post.tcl)
+REGION_DEPTH = {"flit": 20.0, "spine": 6.0, "phy": 5.0}
 LOGIC_LEVELS = 3
 
 # sites (0.054 um) and M5 tracks (0.048 um) line up every 0.432 um
@@ -202,8 +203,8 @@ def main():
     regions = []
     for group, pins, reach, depth, left in (
             ("flit", flit[1:], FLIT_REACH, REGION_DEPTH["flit"], False),
-            ("spine", [pin for pin in ports if registers.get(pin)], PORT_REACH, REGION_DEPTH["port"], False),
-            ("phy", lanes, PORT_REACH, REGION_DEPTH["port"], True)):
+            ("spine", [pin for pin in ports if registers.get(pin)], PORT_REACH, REGION_DEPTH["spine"], False),
+            ("phy", lanes, PORT_REACH, REGION_DEPTH["phy"], True)):
         across = depth + CORE_MARGIN + 0.5
         window = math.sqrt((0.9 * reach) ** 2 - across ** 2)
         ordered = sorted(pins, key=lambda pin: pin_y[pin])
