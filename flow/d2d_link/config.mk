@@ -42,7 +42,7 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = $(LINK_HOOKS)/tapcell.tcl
 export PDN_TCL = $(LINK_HOOKS)/pdn.tcl
-# no cells under the strap via stacks among the spine port registers
+# no cells under the strap via stacks where the port registers crowd
 export POST_PDN_TCL = $(LINK_HOOKS)/pdn_post.tcl
 export PDN_KEEPOUT_UM = 0.108
 
