@@ -520,6 +520,14 @@ leave the outer edge, and data flows from one to the other through the FIFO,
 the framer and the gearbox. The five SRAMs form a row along the partition's top
 edge in facing pairs around shared pin channels.
 
+The port registers are held in regions along the two edges, 20 um deep for the
+flit port, 6 um for the other spine ports and 5 um for the lanes. Cells are
+kept from under the M5 strap pairs where these registers crowd (every pair
+across the spine port band, and the pair on the flit regions' inner edge),
+because the pairs' via stacks leave too few M3 and M4 tracks for the pins
+beside them. The stacks themselves stay, since the rails there would otherwise
+be fed from one side.
+
 A 15 x 15 um keep-out for the lane-repair fuse bank lies on the axis, centred
 20 um below the die centre. It takes no cells and no routing below M8, and the
 rows beside it stop 1 um short of it, so that pin access never needs a wire

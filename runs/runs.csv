@@ -54,3 +54,7 @@ d2d_link_seventeenth_run,d2d_link,sign-off (repaired RTL; make signoff from a fr
 tx_seventeenth_run,d2d_tx,sign-off (repaired RTL; top at f8362f9 on the partition final views; SIGNOFF FAIL on FF slews and the partition level; cfg_rst_n bound open),11.0,0,7.2,0,0 router markers,7167,runs/tx_seventeenth_run.rst
 d2d_link_eighteenth_run,d2d_link,sign-off (setup margin 15 ps; clock gates to SLVT on the routed database; route repair with M5 and supply guards; flow of 5442eed; SIGNOFF OPEN on routing),11.8,0,5.0,0,3 router markers (1 read by sign-off) at the strap column in the spine-corner pin band,3972,runs/tx_eighteenth_run.rst
 tx_eighteenth_run,d2d_tx,sign-off (cfg_rst_n bounded as an asynchronous input; slew repair by load splitting and repeaters; flow of 8d7d3ce on the partition's eighteenth-run views; SIGNOFF OPEN on the level below only),17.9,0,7.8,0,0 router markers,7120,runs/tx_eighteenth_run.rst
+d2d_link_nineteenth_spine_keepout,d2d_link,route repair stopped in its second round (cells kept from under the spine band's strap pair; flow of 849a443),,,,0,7 router markers after the full route and 12 after the first repair round,,runs/tx_nineteenth_run.rst
+d2d_link_nineteenth_spread,d2d_link,global route stopped (registers outside a region spread over its depth),,,,over 100 extra congestion iterations,,,runs/tx_nineteenth_run.rst
+d2d_link_nineteenth_run,d2d_link,sign-off (cells kept from under the strap pairs where the port registers crowd; flow of e87b649; SIGNOFF OPEN on FF and TT hold and slews),11.6,0,-6.6,0,0 router markers,3945,runs/tx_nineteenth_run.rst
+tx_nineteenth_run,d2d_tx,sign-off of the database after the finish step's swaps (slew repair stopped on DRT-1231; GDS written by hand; flow of e87b649; SIGNOFF OPEN on the level below),21.9,0,3.4,0,0 router markers,7178,runs/tx_nineteenth_run.rst

@@ -22,11 +22,14 @@ Status
 off at both levels, and the table below gives its figures, from its release run, the sixteenth
 (runs/tx_sixteenth_run.rst and runs/release_1_0.rst). Since then the RTL of both levels has been
 repaired for the port-level findings P1 to P5 of the design review (commit `11775ac`), and the
-eighteenth run laid both levels out again (runs/tx_eighteenth_run.rst). On that run the
-partition's sign-off says SIGNOFF OPEN: every check passes but routing, where 3 router markers
-(one read by sign-off) remain beside the via stacks of a core strap in the spine-corner band of
-port registers. The top's sign-off says SIGNOFF OPEN: it passes every check of its own, and its
-check of the level below is open with the partition's. The open item stands in `signoff/pending`.
+nineteenth run laid both levels out again with the flow of `e87b649` (runs/tx_nineteenth_run.rst).
+The partition now routes with no marker, and its sign-off says SIGNOFF OPEN on two misses at
+the faster corners: a hold miss of 6.6 ps at FF on the flit inputs of one FIFO entry, and 42
+loads of one gearbox net over the slew limit at FF. The top's finish step stopped in its last
+part, the slew repair, on a router error (DRT-1231), so the top of this run was finished by hand
+without that repair. Its sign-off passes every check of its own, with its check of the level
+below open. Flat timing over both levels misses hold by 0.7 ps at FF inside each partition
+copy. The partition's misses and the flat hold miss stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -60,32 +63,38 @@ check of the level below is open with the partition's. The open item stands in `
 | scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | sixteenth run (`make scan-shift`) |
 | no unknown control output after reset | none | passes | sixteenth run (`make reset-x`) |
 
-The eighteenth run's figures of both levels, against the same limits:
+The nineteenth run's figures of the partition, against the same limits:
 
-| target | limit | eighteenth run |
+| target | limit | nineteenth run |
 |---|---|---|
 | partition cells | plan 23,000, ceiling 46,000 | 23,561 at synthesis |
-| partition setup and hold slack | not negative | setup +11.8 ps at SS, hold +5.0 ps at FF, both modes |
-| partition routing | no violation | 3 router markers, one read by sign-off (open) |
-| static IR drop, partition | 1% | 0.39% VDD, 0.45% VSS |
-| port skew and clock pin slew, partition | 44.45 ps, 60 ps | 41.9 ps, 40.0 ps |
+| partition setup and hold slack | not negative | setup +11.6 ps at SS; hold -6.6 ps at FF and -2.8 ps at TT on the flit inputs of FIFO entry 4 (open), both modes |
+| partition routing | no violation | 0 router markers |
+| slews, partition | at most 0.32 ns | none over at SS; 42 pins over at FF and 16 at TT, all on one gearbox net (open) |
+| static IR drop, partition | 1% | 0.39% VDD, 0.42% VSS |
+| port skew and clock pin slew, partition | 44.45 ps, 60 ps | 31.6 ps, 24.7 ps |
 | mutants and coverage, partition | 26 of 30, 14 of 20 control; 90% | 26 of 30, 19 of 20; 99.40% and 99.17% |
-| top's own cells | plan 44,000, ceiling 88,000 | 43,211 at synthesis |
-| top setup and hold slack | not negative | setup +17.9 ps at SS, hold +7.8 ps at FF, both modes |
-| top routing | no violation | 0 router markers |
-| slews, top | at most 0.32 ns | none over; worst 0.3092 ns at SS, 0.2717 ns at FF |
-| top static IR drop | 2% | 1.925% VDD, 1.946% VSS |
-| port skew and clock pin slew, top | 44.45 ps, 60 ps | 17.6 ps, 43.4 ps |
-| mutants and coverage, top | as above | 28 of 30, 20 of 20; 99.76% and 99.65% |
-| flat timing over both levels | no negative slack | setup +17.9 ps at SS; hold +27.6 ps at SS and +5.0 ps at FF; both modes |
-| tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 4.1 ps at SS and 3.3 ps at FF; 437.1 ps; 64.4 ps and 57.0 ps |
-| hold buffers and SLVT share | under 10%, at most 28% | 6.23%, 15.71% |
-| partition utilization, channels, summed drop | 53%, 10 um, 3% per rail | 52.74%, 9.720 um, 2.318% VDD and 2.392% VSS |
-| top drop with the partitions' power map | 2% | 1.291% VDD, 1.201% VSS |
-| scan shift, four-state reset check | every chain, none unknown | 25 chains pass; pass in all three reset orders |
+| no unknown control output after reset | none | passes in all three reset orders |
 
-The partition's figures come from its sign-off on the flow of `5442eed`, and the top's from its
-sign-off and the project's checks on the flow of `8d7d3ce` (runs/tx_eighteenth_run.rst).
+The nineteenth run's figures of the top, from its database after the finish step's swaps, with
+the slew repair left out and the GDS written by hand:
+
+| target | limit | nineteenth run |
+|---|---|---|
+| top's own cells | plan 44,000, ceiling 88,000 | 43,211 at synthesis |
+| top setup and hold slack | not negative | setup +21.9 ps at SS, hold +3.4 ps at FF, both modes |
+| top routing | no violation | 0 router markers |
+| slews, top | at most 0.32 ns | none over; worst 0.3128 ns at SS, 0.3118 ns at FF |
+| top static IR drop | 2% | 1.928% VDD, 1.949% VSS |
+| port skew and clock pin slew, top | 44.45 ps, 60 ps | 16.2 ps, 46.9 ps |
+| mutants and coverage, top | 26 of 30, 14 of 20 control; 90% | 28 of 30, 20 of 20; 99.76% and 99.65% |
+| flat timing over both levels | no negative slack | setup +21.9 ps at SS; hold +16.1 ps at SS and -0.7 ps at FF, on the scan input of `u_retry/active` in each partition copy (open) |
+| tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 6.3 ps at SS and 3.9 ps at FF; 431.9 ps; 61.2 ps and 52.0 ps |
+| hold buffers and SLVT share | under 10%, at most 28% | 5.75%, 15.69% |
+| scan shift | every chain | 25 chains pass |
+
+The partition's figures come from its sign-off on the flow of `e87b649`, and the top's from its
+sign-off and the project's checks on that flow's databases (runs/tx_nineteenth_run.rst).
 `runs/signoff.csv` holds the figures of the last sign-off run of each level, written by
 `signoff run --record`.
 
@@ -100,21 +109,25 @@ still proving the ingress equivalent to the first freeze's with its new port res
 high; the testbench, with a case for each of P1 to P5 that fails on the release 1.0 RTL;
 mutants and coverage at both levels; the four-state reset check in three reset orders (both
 resets together, `rst_n` released first, and `clk_cfg` stopped until after `rst_n` ends), the
-last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; the project's
+last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; the
+partition's routing, with no marker on the nineteenth run; the project's
 own checks, each seen to fail on a planted fault (`make checks-selftest`, `make
 scan-shift-selftest`); release 1.0, signed off with every project check on the sixteenth run,
 and its hand-off views.
 
-Open: sign-off of the repaired design. The one row in `signoff/pending` is the partition's
-routing: its full route leaves markers beside the via stacks of the core strap at x 109.5 um in
-the densest band of port registers, and the route repair's rounds move them between nets but do
-not clear them. The fix belongs in the partition's floorplan (no strap via stack within that
-band, or a placement keep-out beside the strap there) and needs the partition laid out again
-from its floorplan. The top passes every check of its own, and its check of the level below is
-open with the partition. The limits of what sign-off checks and the two known weaknesses of
-the frozen RTL are listed below. The model of the link protocol does not cover a stripe table
-applied during the restart (finding P2). The hand-off views and `signoff run --release` were
-not run on this design.
+Open: sign-off of the repaired design. The rows in `signoff/pending` are the partition's two
+misses at the faster corners. The clock gate of FIFO entry 4 hangs on another leaf of the tree
+than those of the other five entries, so the finish step's setup swaps left it RVT, and its
+registers miss hold on `flit_data` by 6.6 ps at FF. One gearbox net drives 105 loads from a
+single buffer and reads 0.358 ns at FF. Both need a repair on the routed partition that its
+finish step does not have yet (gates of one bank swapped together, hold buffers, and the load
+split of the top's slew repair, which on this run's partition database put 16 buffers on 4 nets
+and routed them again with 0 markers). Flat timing reads a 0.7 ps hold miss at FF inside each
+partition copy. The top's slew repair stops on DRT-1231 for a pin beside none of the nets that
+it routes again, so the flow's top finish step does not complete on this run. The limits of what sign-off checks and the two
+known weaknesses of the frozen RTL are listed below. The model of the link protocol does not
+cover a stripe table applied during the restart (finding P2). `make signoff` from a fresh
+clone, the hand-off views and `signoff run --release` were not run on this design.
 
 The classes of the closure work stand as follows:
 
@@ -147,7 +160,8 @@ top's, so a net crossing a partition's edge kept the top's wires only.
 
 The finish step repairs setup and slews by swapping cells to SLVT, clock gates whose enable
 misses setup included (with every gate on the same clock net), and hold by swapping cells to
-slower flavours, which needs no routing. A routed-database repair that resizes cells or moves
+slower flavours, which needs no routing. It starts from a copy of the routed database
+(`5_4_vt_recover.odb`), so running it again gives the same result. A routed-database repair that resizes cells or moves
 existing ones is not part of the flow: on the partition (runs/d2d_link_sixth_pass.rst), on the
 top's twelfth run (runs/tx_twelfth_run.rst) and on the fourteenth run's trial the router,
 started on the repaired database, either did not converge or reworked nets it was not asked to
@@ -156,7 +170,9 @@ routed slew comes within 10% of the limit, legalises the new buffers alone and r
 touched nets again (runs/tx_eighteenth_run.rst). The partition's route repair moves no cell: it
 routes again the nets of the full route's markers and every net whose M2 wire stops on a global
 routing cell line inside a pin, with the first M3 track beside each SRAM's pin edge obstructed
-while the router runs, and M5 at an SRAM pin and the supply shapes beside a marker guarded. Release 1.0's repair,
+while the router runs, and M5 at an SRAM pin and the supply shapes beside a marker guarded.
+On the nineteenth run the full route left no marker, once cells were kept from under the strap
+pairs where the port registers crowd (runs/tx_nineteenth_run.rst). Release 1.0's repair,
 which named the nets of that netlist's markers, is kept as `eco/d2d_link_route_eco.tcl`, outside
 the build and CI. It runs at `505e1e5`, where it is `flow/d2d_link/route_eco.tcl`.
 
