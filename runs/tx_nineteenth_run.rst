@@ -18,7 +18,8 @@ on the routed database, cells covered 90% or more of the sites from x 92 to 99 u
 windows of the flit band, in that run and in the eighteenth alike. The M5 strap pairs stand
 every 5.4 um, and each has an M2 to M5 via stack at every rail crossing. Where a pair runs
 through such a column its stacks leave too few M3 and M4 tracks for the pins beside them.
-Every marker of both runs that did not lie at an SRAM pin lay at a strap pair inside one.
+Every marker of both runs that did not lie at an SRAM pin lay at a strap pair within 1 um of
+an edge onto which registers had been moved.
 
 .. table:: Attempts on the partition's floorplan
 
@@ -94,11 +95,12 @@ stopped in the slew repair (below), and both runs wrote the same ``6_final.odb``
 Top
 ---
 
-Sign-off counts 43,211 cells at synthesis. The global route ended without overflow, the detailed route with 0
-markers (27 minutes at 12 threads), and the finish step's swaps took setup at SS from -3.00 ps
-to +21.85 ps, with hold at +3.39 ps at FF and no slew over the limit at either corner, on the
-flow's parasitics. The slew repair then split ``net7023`` (a ``BUFx10`` with 43 loads, 311.8 ps
-at SS, within its 10% margin) into two groups, and the router stopped:
+Sign-off counts 43,211 cells at synthesis. The global route ended without overflow, the
+detailed route with 0 markers (27 minutes at 12 threads), and the finish step's swaps took
+setup at SS from -3.00 ps to +21.85 ps, with hold at +3.39 ps at FF and no slew over the limit
+at either corner, on the flow's parasitics. The slew repair then split ``net7023`` (a
+``BUFx10`` with 43 loads, 311.8 ps at its worst pin, within its 10% margin) into two groups,
+and the router stopped:
 
 .. code-block:: text
 
@@ -117,13 +119,22 @@ it stands, with the slew repair left out:
    PASS  electrical   13 of 13 items passed
    OPEN  levels       0 of 1 items passed
            fail d2d_link: build/signoff/d2d_link/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN d2d_tx (not signed off): 28 passed; open: levels
+
+Setup is +21.9 ps at SS and hold +3.4 ps at FF, the worst slew 0.3128 ns at SS, the static drop
+1.928% on VDD and 1.949% on VSS, port skew 16.2 ps and the clock pin slew 46.9 ps. Its first
+sign-off run failed only on the recorded wire length (441,821 um against 430,530 um of the
+eighteenth run), and the run with ``--record`` above wrote the new figures.
 
 The project's checks on that database: flat timing passes at SS (setup +21.9 ps, hold +16.1
 ps) and fails at FF, where four partition copies' ``u_retry/active`` scan inputs miss hold by
-0.7 ps (``u_retry/token_seq[0]`` to ``u_retry/active``, inside each partition copy). Tap spread 6.3 ps at SS and 3.9 ps at FF, insertion 431.9 ps, flat skew
-61.2 ps at SS and 52.0 ps at FF. Cell shares: hold buffers 5.75% of cell area, SLVT 15.69% of
-cells. The scan shift simulation passes through all 25 chains, and the four-state reset check
-in all three orders.
+0.7 ps (``u_retry/token_seq[0]`` to ``u_retry/active``, inside each partition copy). Tap
+spread 6.3 ps at SS and 3.9 ps at FF, insertion 431.9 ps, flat skew 61.2 ps at SS and 52.0 ps
+at FF. Cell shares: hold buffers 5.75% of cell area, SLVT 15.69% of
+cells. Partition utilization 52.74%, channels 9.720 um, summed drop 2.321% on VDD and 2.370% on
+VSS, and the top's drop with the partitions' power map 1.292% on VDD and 1.202% on VSS. The scan
+shift simulation passes through all 25 chains, and the four-state reset check in all three
+orders.
 
 Open
 ----

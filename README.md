@@ -91,6 +91,8 @@ the slew repair left out and the GDS written by hand:
 | flat timing over both levels | no negative slack | setup +21.9 ps at SS; hold +16.1 ps at SS and -0.7 ps at FF, on the scan input of `u_retry/active` in each partition copy (open) |
 | tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 6.3 ps at SS and 3.9 ps at FF; 431.9 ps; 61.2 ps and 52.0 ps |
 | hold buffers and SLVT share | under 10%, at most 28% | 5.75%, 15.69% |
+| partition utilization, channels, summed drop | 53%, 10 um, 3% per rail | 52.74%, 9.720 um, 2.321% VDD and 2.370% VSS |
+| top drop with the partitions' power map | 2% | 1.292% VDD, 1.202% VSS |
 | scan shift | every chain | 25 chains pass |
 
 The partition's figures come from its sign-off on the flow of `e87b649`, and the top's from its
