@@ -118,18 +118,19 @@ scan-shift-selftest`); release 1.0, signed off with every project check on the s
 and its hand-off views.
 
 Open: sign-off of the repaired design. The rows in `signoff/pending` are the partition's two
-misses at the faster corners. The clock gate of FIFO entry 4 hangs on another leaf of the tree
-than those of the other five entries, so the finish step's setup swaps left it RVT, and its
-registers miss hold on `flit_data` by 6.6 ps at FF. One gearbox net drives 105 loads from a
-single buffer and reads 0.358 ns at FF. Both need a repair on the routed partition that its
-finish step does not have yet (gates of one bank swapped together, hold buffers, and the load
-split of the top's slew repair, which on this run's partition database put 16 buffers on 4 nets
-and routed them again with 0 markers). Flat timing reads a 0.7 ps hold miss at FF inside each
-partition copy. The top's slew repair stops on DRT-1231 for a pin beside none of the nets that
-it routes again, so the flow's top finish step does not complete on this run. The limits of what sign-off checks and the two
-known weaknesses of the frozen RTL are listed below. The model of the link protocol does not
-cover a stripe table applied during the restart (finding P2). `make signoff` from a fresh
-clone, the hand-off views and `signoff run --release` were not run on this design.
+misses at the faster corners and the flat hold miss. The clock gate of FIFO entry 4 hangs on
+another leaf of the tree than those of the other five entries, so the finish step's setup swaps
+left it RVT, and its registers miss hold on `flit_data` by 6.6 ps at FF. One gearbox net drives
+105 loads from a single buffer and reads 0.358 ns at FF. Both need a repair on the routed
+partition that its finish step does not have yet (gates of one bank swapped together, hold
+buffers, and the load split of the top's slew repair, which on this run's partition database
+put 16 buffers on 4 nets and routed them again with 0 markers). Flat timing reads a 0.7 ps
+hold miss at FF inside each partition copy. The top's slew repair stops on DRT-1231 at a pin
+whose net it does not route again, so the flow's top finish step does not complete on this
+run. The limits of what sign-off checks and the two known weaknesses of the frozen RTL are
+listed below. The model of the link protocol does not cover a stripe table applied during the
+restart (finding P2). `make signoff` from a fresh clone, the hand-off views and `signoff run
+--release` were not run on this design.
 
 The classes of the closure work stand as follows:
 
