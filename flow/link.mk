@@ -63,7 +63,7 @@ link-eco: link-route
 
 link-finish: link-eco
 	$(LINK_STAMP) $(LINK_STAMPS)/finish --outputs $(LINK_RESULTS)/6_final.odb $(LINK_RESULTS)/6_final.gds \
-		--inputs $(LINK_STAMPS)/eco flow/common/vt_speedup.tcl \
+		--inputs $(LINK_STAMPS)/eco flow/common/buffer_eco.tcl flow/common/vt_speedup.tcl flow/common/vt_hold.tcl \
 		-- $(LINK_MAKE) link-run-finish
 
 LINK_VIEWS = $(LINK_RESULTS)/d2d_link.lef $(foreach corner,slow typ fast,$(LINK_RESULTS)/d2d_link_$(corner).lib)
@@ -117,26 +117,61 @@ link-run-eco:
 		VT_INPUT_ODB=$(LINK_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_4_vt_recover.odb \
 		VT_SPEF=none VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
-# Setup misses that extraction shows are repaired on the routed database by swapping cells of
-# the failing paths to SLVT, which shares the footprint, so routing stays (flow/common/vt_speedup.tcl);
-# swaps on paths that then miss hold at the fast corner are taken back. A repair that adds or
-# moves cells was tried and left out: the router, started on the routed database, did not
-# converge (see the partition's fifth pass record). The swaps go to 5_route.odb, which the
-# finish step reads, so every run of this step starts again from the repaired route
-# (5_4_vt_recover.odb) and gives the same result.
+# The finish step repairs the routed database in two parts. First, by flavour alone, which
+# needs no routing: cells of failing setup paths take SLVT, which shares the footprint
+# (flow/common/vt_speedup.tcl), and swaps on paths that then miss hold at the fast corner are
+# taken back; hold misses left at FF are repaired the other way, by slower flavours, each kept
+# only where setup still holds at SS (flow/common/vt_hold.tcl). Hold is repaired to
+# LINK_HOLD_MARGIN, since flat timing over both levels reads hold inside a partition copy up to
+# 5 ps worse than the partition alone. Then buffers, on the extracted database
+# (flow/common/buffer_eco.tcl): a net with a pin over the slew limit, or within
+# LINK_SLEW_ECO_MARGIN percent of it, at SS or FF and with more than LINK_SLEW_ECO_LOADS loads
+# has its loads split among new buffers, and an endpoint still under LINK_HOLD_PIN_MARGIN at FF,
+# whose setup slack at SS leaves LINK_HOLD_PIN_SETUP ps, gets a delay buffer in front of it.
+# Only the new buffers are legalised, and only the nets whose pins changed are routed again. On
+# the nineteenth run one gearbox BUFx10 with 105 loads read 0.358 ns at FF, and no flavour of it
+# met the limit at both corners. Every edit goes to 5_route.odb, which the finish step reads, so
+# every run of this step starts again from the repaired route (5_4_vt_recover.odb) and gives the
+# same result.
 link-run-finish:
 	cp -f $(LINK_RESULTS)/5_4_vt_recover.odb $(LINK_RESULTS)/5_route.odb
 	$(LINK_ORFS) do-finish
-	rm -f $(LINK_RESULTS)/5_route_vt.odb $(LINK_RESULTS)/5_route_vt.speedup
+	rm -f $(LINK_RESULTS)/5_route_vt.odb $(LINK_RESULTS)/5_route_vt.speedup $(LINK_RESULTS)/5_route_vt.slowdown \
+		$(LINK_RESULTS)/5_route_vt.holdpins
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_slow VT_CORNER=slow \
 		VT_INPUT_ODB=$(LINK_RESULTS)/6_final.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_SPEF=$(LINK_RESULTS)/6_final.spef \
-		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
+		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=$(LINK_HOLD_MARGIN)
 	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_fast VT_CORNER=fast \
 		VT_INPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_SPEF=$(LINK_RESULTS)/6_final.spef \
-		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
-	if [ -s $(LINK_RESULTS)/5_route_vt.speedup ]; then \
+		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=$(LINK_HOLD_MARGIN)
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_hold.tcl RUN_LOG_NAME_STEM=6_vt_hold_fast VT_CORNER=fast \
+		VT_INPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_SPEF=$(LINK_RESULTS)/6_final.spef \
+		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=$(LINK_HOLD_MARGIN) \
+		VT_HOLD_PINS=$(LINK_RESULTS)/5_route_vt.holdpins VT_HOLD_PIN_MARGIN=$(LINK_HOLD_PIN_MARGIN)
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_hold.tcl RUN_LOG_NAME_STEM=6_vt_hold_slow VT_CORNER=slow \
+		VT_INPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_OUTPUT_ODB=$(LINK_RESULTS)/5_route_vt.odb VT_SPEF=$(LINK_RESULTS)/6_final.spef \
+		VT_SDC=$(CURDIR)/$(LINK_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=$(LINK_HOLD_MARGIN) \
+		VT_HOLD_PINS=$(LINK_RESULTS)/5_route_vt.holdpins VT_HOLD_PIN_SETUP=$(LINK_HOLD_PIN_SETUP)
+	if [ -s $(LINK_RESULTS)/5_route_vt.speedup ] || [ -s $(LINK_RESULTS)/5_route_vt.slowdown ]; then \
 		mv $(LINK_RESULTS)/5_route_vt.odb $(LINK_RESULTS)/5_route.odb && $(LINK_ORFS) do-finish; fi
+	rm -f $(LINK_RESULTS)/5_route_buffer.odb
+	$(LINK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/buffer_eco.tcl RUN_LOG_NAME_STEM=6_buffer_eco \
+		ECO_INPUT_ODB=$(LINK_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(LINK_RESULTS)/5_route_buffer.odb ECO_SPEF=$(LINK_RESULTS)/6_final.spef \
+		ECO_SDC=$(CURDIR)/$(LINK_FUNC_SDC) ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=$(LINK_SLEW_ECO_MARGIN) \
+		ECO_GROUP_LOADS=$(LINK_SLEW_ECO_LOADS) ECO_BUFFER=$(LINK_SLEW_ECO_BUFFER) ECO_REPEATER_SPACING=$(LINK_SLEW_ECO_SPACING) \
+		ECO_HOLD_PINS=$(LINK_RESULTS)/5_route_vt.holdpins ECO_HOLD_BUFFER=$(LINK_HOLD_BUFFER)
+	if [ -f $(LINK_RESULTS)/5_route_buffer.odb ]; then \
+		mv $(LINK_RESULTS)/5_route_buffer.odb $(LINK_RESULTS)/5_route.odb && $(LINK_ORFS) do-finish; fi
 	$(LINK_ORFS) do-gds
+
+LINK_HOLD_MARGIN = 6
+LINK_HOLD_PIN_MARGIN = 3
+LINK_HOLD_PIN_SETUP = 40
+LINK_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+LINK_SLEW_ECO_MARGIN = 10
+LINK_SLEW_ECO_SPACING = 100
+LINK_SLEW_ECO_LOADS = 24
+LINK_SLEW_ECO_BUFFER = BUFx4f_ASAP7_75t_L
 
 # one session for each corner, because with several loaded every view gets the slow
 # clock-to-output

@@ -91,7 +91,7 @@ tx-route: tx-cts
 
 tx-finish: tx-route
 	$(TX_STAMP) $(TX_STAMPS)/finish --outputs $(TX_RESULTS)/6_final.odb $(TX_RESULTS)/6_final.gds \
-		--inputs $(TX_STAMPS)/route flow/common/vt_speedup.tcl flow/common/vt_hold.tcl flow/d2d_tx/slew_eco.tcl \
+		--inputs $(TX_STAMPS)/route flow/common/vt_speedup.tcl flow/common/vt_hold.tcl flow/common/buffer_eco.tcl \
 		-- $(TX_MAKE) tx-run-finish
 
 # the top's step of CI, after the partition's floorplan: its constraints on the netlist, then its floorplan
@@ -187,7 +187,7 @@ tx-run-finish:
 	if [ -s $(TX_RESULTS)/5_route_vt.speedup ] || [ -s $(TX_RESULTS)/5_route_vt.slowdown ]; then \
 		mv $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	rm -f $(TX_RESULTS)/5_route_slew.odb
-	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/d2d_tx/slew_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco \
+	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/buffer_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco \
 		ECO_INPUT_ODB=$(TX_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TX_RESULTS)/5_route_slew.odb ECO_SPEF=$(TX_RESULTS)/6_final.spef \
 		ECO_SDC=$(CURDIR)/$(TX_FUNC_SDC) ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=$(TX_SLEW_ECO_MARGIN) \
 		ECO_GROUP_LOADS=$(TX_SLEW_ECO_LOADS) ECO_BUFFER=$(TX_SLEW_ECO_BUFFER) ECO_REPEATER_SPACING=$(TX_SLEW_ECO_SPACING)
@@ -196,9 +196,13 @@ tx-run-finish:
 	$(TX_ORFS) do-gds
 
 # Slew misses that routing shows on nets with many loads are repaired last, by buffers that
-# split the loads, or by repeaters on a long net with a port or few loads (flow/d2d_tx/slew_eco.tcl);
-# pins within the margin of the 0.32 ns limit count.
-TX_SLEW_ECO_MARGIN = 10
+# split the loads, or by repeaters on a long net with a port or few loads (flow/common/buffer_eco.tcl);
+# pins within the margin of the 0.32 ns limit count. The margin was 10% while the flow's slews
+# read lower than sign-off's (seventeenth run); on the nineteenth run the two agreed within 1 ps
+# (311.8 ps and 312.8 ps at the worst net), and the repair of a net within 10% but under the
+# limit left 90 router markers across the spine on that run's database, after two of its scan
+# enable nets had been routed again for DRT-1231 (runs/tx_twentieth_run.rst).
+TX_SLEW_ECO_MARGIN = 1
 TX_SLEW_ECO_SPACING = 100
 TX_SLEW_ECO_LOADS = 24
 TX_SLEW_ECO_BUFFER = BUFx4f_ASAP7_75t_L

@@ -95,12 +95,22 @@ if {$corner eq "slow"} {
     # gates' faster flavour gave +15.8 ps. Every gate on the same clock net takes it too, since
     # the faster gate also clocks its registers earlier: with three of the six FIFO gates
     # swapped, a scan path between two entries missed hold at FF by 0.64 ps, and with all six
-    # hold stayed at +2.2 ps.
+    # hold stayed at +2.2 ps. The gates of one bank, whose names differ only in their indices,
+    # take it together too, wherever the tree put them: on the nineteenth run five of the six
+    # FIFO gates shared a clock net and took SLVT, and the sixth, on another net, stayed RVT, so
+    # its entry clocked later than the rest and its flit inputs missed hold at FF by 6.6 ps.
     foreach name [dict keys $gates] {
       set net [[[$block findInst $name] findITerm CLK] getNet]
       foreach iterm [$net getITerms] {
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
           dict set gates [[$iterm getInst] getName] 1
+        }
+      }
+      set bank [regsub -all {\\?\[[0-9]+\\?\]} $name {[]}]
+      foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] &&
+            [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[]}] eq $bank} {
+          dict set gates [$inst getName] 1
         }
       }
     }

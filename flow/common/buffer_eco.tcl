@@ -1,4 +1,4 @@
-# Slew repair on the routed database
+# Buffer repair on the routed database: slews, and hold where flavours could not mend it
 #
 # A data net with many loads in the spine's dense rows can be routed mostly on M2 and M3, whose
 # resistance the estimates before routing do not show. On the seventeenth run net6673 (a BUFx10
@@ -11,6 +11,11 @@
 # new buffers are legalised; the nets whose pins changed are routed again, and every other
 # wire stays. On the seventeenth run's database this put 30 buffers on 8 nets, and the router
 # ended with 0 markers. Nets with a port or few loads over the limit get repeaters instead.
+#
+# With ECO_HOLD_PINS, each endpoint listed there (by the hold repair, flow/common/vt_hold.tcl,
+# which found no cell of its path left to slow) gets an ECO_HOLD_BUFFER in front of it, placed
+# at the pin. On the nineteenth run's partition the flit inputs of one FIFO entry, whose paths
+# from the port hold only buffers that were already RVT, stayed 0.6 ps over hold at FF.
 set input $::env(ECO_INPUT_ODB)
 set output $::env(ECO_OUTPUT_ODB)
 set margin $::env(ECO_SLEW_MARGIN)
@@ -56,10 +61,6 @@ foreach line [split $text \n] {
   dict lappend nets [$net getName] $slew
 }
 puts "slew eco: [dict size $nets] nets with pins within $margin% of the limit"
-if {![dict size $nets]} {
-  puts "slew eco: nothing to repair, no database written"
-  exit
-}
 
 # loads split in halves across the longer side of their box until each half is small enough
 proc split_loads {loads size} {
@@ -182,13 +183,57 @@ foreach name [lsort [dict keys $nets]] {
     lappend touched $branch
   }
 }
+
+# delay buffers in front of the listed hold endpoints
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+  set hold_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+  if {$hold_master eq "NULL"} {
+    error "hold eco: no master $::env(ECO_HOLD_BUFFER)"
+  }
+  set stream [open $::env(ECO_HOLD_PINS)]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  foreach line $lines {
+    if {$line eq ""} continue
+    if {[llength $line] != 2} {
+      error "hold eco: unparsed line '$line' in $::env(ECO_HOLD_PINS)"
+    }
+    lassign $line name hold
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "hold eco: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      error "hold eco: $name is not on a signal net"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $hold_master "hold_eco_buffer_$count"]
+    set branch [odb::dbNet_create $block "hold_eco_net_$count"]
+    $branch setSigType SIGNAL
+    incr count
+    $buffer setLocation [expr {$x - [$hold_master getWidth] / 2}] [expr {$y - [$hold_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    puts "hold eco: [$hold_master getName] in front of $name ($hold ps)"
+    lappend new_buffers $buffer
+    lappend touched $net $branch
+  }
+}
+
 if {![llength $new_buffers]} {
   puts "slew eco: nothing to repair, no database written"
   exit
 }
 global_connect
 
-# only the new buffers move
+# Only the new buffers move, and each keeps two sites clear on either side, so that none sits
+# against a neighbour's pins.
+set_placement_padding -instances [get_cells [lmap buffer $new_buffers {$buffer getName}]] -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
@@ -208,9 +253,34 @@ foreach net $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_slew_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_slew_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+# A router stop on a pin without an access point (DRT-1231) names a pin of a net that was not
+# touched; that net's wires are destroyed as well and the route is run again, up to three times.
+# On the nineteenth run's top it named the scan enable pins of two spine flops away from the new
+# buffers; with those two nets destroyed the route ran through, and ended with 90 markers.
+# The error carries only its number; the pin is read from the router's log, which is copied
+# into a string while the router runs.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_slew_eco_drc.rpt \
+                       -output_maze $::env(RESULTS_DIR)/maze_slew_eco.log \
+                       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 3 || $message ne "DRT-1231" ||
+      ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> name]} {
+    error "slew eco: the router stopped: $message"
+  }
+  set inst [$block findInst [file dirname $name]]
+  if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL" ||
+      [set net [[$inst findITerm [file tail $name]] getNet]] eq "NULL"} {
+    error "slew eco: the router stopped at $name, which names no connected pin"
+  }
+  puts "slew eco: the router found no access point at $name; net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched $net
+}
 set stream [open $::env(REPORTS_DIR)/5_slew_eco_drc.rpt]
 set markers [regexp -all {violation type:} [read $stream]]
 close $stream
