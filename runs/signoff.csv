@@ -1,18 +1,18 @@
 name,figure,value
 d2d_link,bench_fabric_to_lane_cycles,8
 d2d_link,bench_tx_flits_per_kcycle,4000
-d2d_link,cell_area_um2,3944.88
+d2d_link,cell_area_um2,3947.48
 d2d_link,core_area_um2,10311
 d2d_link,die_area_um2,10756.5
 d2d_link,excepted_endpoints,0
 d2d_link,exceptions,2
-d2d_link,hold_slack_ns,-0.006628
+d2d_link,hold_slack_ns,0.002655
 d2d_link,period_ns,0.889
-d2d_link,power_mw,39.4213
-d2d_link,setup_slack_ns,0.011592
+d2d_link,power_mw,39.4242
+d2d_link,setup_slack_ns,0.011836
 d2d_link,synth_cells,23561
 d2d_link,timed_endpoints,18980
-d2d_link,wire_length_um,201871
+d2d_link,wire_length_um,202142
 d2d_tx,bench_fabric_to_lane_cycles,8
 d2d_tx,bench_tx_flits_per_kcycle,4000
 d2d_tx,cell_area_um2,7177.78

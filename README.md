@@ -23,13 +23,17 @@ off at both levels, and the table below gives its figures, from its release run,
 (runs/tx_sixteenth_run.rst and runs/release_1_0.rst). Since then the RTL of both levels has been
 repaired for the port-level findings P1 to P5 of the design review (commit `11775ac`), and the
 nineteenth run laid both levels out again with the flow of `e87b649` (runs/tx_nineteenth_run.rst).
-The partition now routes with no marker, and its sign-off says SIGNOFF OPEN on two misses at
-the faster corners: a hold miss of 6.6 ps at FF on the flit inputs of one FIFO entry, and 42
-loads of one gearbox net over the slew limit at FF. The top's finish step stopped in its last
+The partition now routes with no marker. On the nineteenth run its sign-off said SIGNOFF OPEN
+on two misses at the faster corners: a hold miss of 6.6 ps at FF on the flit inputs of one FIFO
+entry, and 42 loads of one gearbox net over the slew limit at FF. The twentieth run's finish
+step, with the flow of `98f95d1`, repaired both on the nineteenth run's routed partition, and
+the partition's sign-off says **SIGNOFF PASS** (setup +11.8 ps at SS, hold +2.7 ps at FF, no
+slew over the limit; runs/tx_twentieth_run.rst). The top has not been laid out on the
+partition's new views yet, and the figures of the top below are the nineteenth run's. The top's finish step stopped in its last
 part, the slew repair, on a router error (DRT-1231), so the top of this run was finished by hand
 without that repair. Its sign-off passes every check of its own, with its check of the level
 below open. Flat timing over both levels misses hold by 0.7 ps at FF inside each partition
-copy. The partition's misses and the flat hold miss stand in `signoff/pending`.
+copy. The flat hold miss stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
