@@ -254,9 +254,11 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt
 # A router stop on a pin without an access point (DRT-1231) names a pin of a net that was not
-# touched; that net's wires are destroyed as well and the route is run again, up to three times.
-# On the nineteenth run's top it named the scan enable pins of two spine flops away from the new
-# buffers; with those two nets destroyed the route ran through, and ended with 90 markers.
+# touched. On the nineteenth and twentieth runs' tops it named the scan enable pins of spine
+# flops away from the new buffers; destroying only the named nets' wires let the route run, but
+# it ended with 90 and 60 markers across the spine. On such a stop every signal net's wires are
+# destroyed instead, clock nets keeping theirs, and the route runs again from the global
+# route's guides, which the database keeps for every net.
 # The error carries only its number; the pin is read from the router's log, which is copied
 # into a string while the router runs.
 for {set attempt 1} {1} {incr attempt} {
@@ -266,20 +268,17 @@ for {set attempt 1} {1} {incr attempt} {
                        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5} message]
   set text [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt > 3 || $message ne "DRT-1231" ||
+  if {$attempt > 1 || $message ne "DRT-1231" ||
       ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> name]} {
     error "slew eco: the router stopped: $message"
   }
-  set inst [$block findInst [file dirname $name]]
-  if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL" ||
-      [set net [[$inst findITerm [file tail $name]] getNet]] eq "NULL"} {
-    error "slew eco: the router stopped at $name, which names no connected pin"
-  }
-  puts "slew eco: the router found no access point at $name; net [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  lappend touched $net
+  puts "slew eco: the router found no access point at $name; the wires of $destroyed signal nets are destroyed and the route runs again"
 }
 set stream [open $::env(REPORTS_DIR)/5_slew_eco_drc.rpt]
 set markers [regexp -all {violation type:} [read $stream]]
