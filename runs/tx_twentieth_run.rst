@@ -90,3 +90,106 @@ checks passed, in 17 minutes.
 
 The rows ``d2d_link:slack`` and ``d2d_link:electrical`` left ``signoff/pending`` with this
 run.
+
+A build of the partition from the RTL with the flow of ``e7187af``, in a fresh clone with an
+empty build folder (``make link-finish`` at 12 threads, 45 minutes while the top's route ran
+beside it), gave databases byte for byte equal to the ones above at every stage: ``1_synth``,
+``3_place``, ``5_2_route``, ``5_4_vt_recover`` and ``6_final.odb``, and ``6_final.v``. Only the
+GDS differs, in its header. The flow of ``d8242b5`` changes the buffer repair only on a
+DRT-1231 stop, which the partition's repair does not meet.
+
+Top
+---
+
+``make tx-finish`` ran the top again from its netlist on the partition's new views (43,211
+cells at synthesis). Global route left no overflow and the full route 0 markers (35 min 50 s,
+beside the partition's build). The finish step's swaps: setup +30.0 ps at SS, hold +3.5 ps at
+FF, one inverter to SLVT for the one slew miss at SS, no hold swap.
+
+The slew repair, now acting within 1% of the limit, split ``net5799`` (BUFx10, 79 loads,
+318.2 ps) into 4 groups and gave ``scan_out[19]`` two repeaters: the last register of its
+chain drives the pin 250 um away, 494.5 ps on the flow's parasitics (307.3 ps on the
+nineteenth run). Its route stopped on DRT-1231, as on the nineteenth run's database:
+
+.. table:: The top's slew repair on DRT-1231
+
+   ====================================== =================================================
+   repair of the stop                     result
+   ====================================== =================================================
+   nineteenth run's database, the pin's   two stops (scan enable nets ``net8050`` and
+   net routed again (probe, 2 buffers,    ``net8127``), then the route ran through 57 passes
+   before ``98f95d1``; 8 threads)         and ended with 90 markers (40 metal spacing, 28
+                                          shorts, 18 end-of-line keep-outs) across the
+                                          spine, on clock and supply wires beside the
+                                          destroyed nets; 17 min. Keeping two sites clear
+                                          beside each new buffer did not move the stop.
+   twentieth run, the same (flow of       two stops (``net8056``, ``net7941``), then 60
+   ``98f95d1``)                           markers; the step failed
+   twentieth run, every signal net        one stop, the wires of 53,302 signal nets
+   routed again from its guides, clock    destroyed; violations 17,328, 2,308, 1,730, 136,
+   nets keeping their wires (flow of      5, 2, 2, 0 in the router's passes, 0 markers,
+   ``d8242b5``)                           28 min 24 s at 12 threads
+   ====================================== =================================================
+
+The stopping pins are the scan enable pins of ``SDFHx1`` flops in the ingress, whose pin holds
+an M2 bar along the cell's lower edge. Neither the pins' nets nor their neighbours were
+touched by the repair; why the router found no access point for them on the finished database
+when the full route had found one was not found out.
+
+Top sign-off
+------------
+
+``signoff run signoff/d2d_tx.toml -j 10 --record`` on the database of the flow of
+``d8242b5``: **SIGNOFF FAIL**, 27 checks passed, routing and electrical failed, in 20 minutes.
+
+* **Routing:** 15 metal spacing violations, 8 on M6 and 7 on M7, each between a wire of the
+  H-tree (``htree_bar``, ``htree_trunk_high``, ``htree_bar_left_out``,
+  ``htree_bar_right_out``) and a signal net. The tree's nets carry a non-default rule of
+  0.096 um width and 0.064 um spacing; their wires were kept while every signal net was
+  routed again beside them, and the router reported no marker.
+* **Slews:** 11 pins over the limit at SS, 2 at TT and 12 at FF, worst ``_69043_/B`` at
+  0.3267, 0.3204 and 0.3301 ns. The slew repair checks slews before its route, and the full
+  route changed the wires of nets it had not checked.
+
+.. table:: Top sign-off, twentieth run
+
+   ================================= ===================================================
+   figure                            value
+   ================================= ===================================================
+   setup slack                       +26.7 ps at SS (``scan_in[17]`` to a spine port
+                                     register's scan input)
+   hold slack                        +3.5 ps at FF, +14.6 ps at TT
+   static IR drop                    1.928% VDD, 1.949% VSS (limit 2%)
+   port skew, clock pin slew         26.2 ps at SS (limit 44.45 ps), 48.3 ps
+   mutants                           28 of 30, 20 of 20 control
+   line and branch coverage          99.76%, 99.65%
+   cell area, wire length            7,163.5 um2, 435,493 um
+   ================================= ===================================================
+
+The two failing checks are listed in ``signoff/pending``.
+
+Project checks
+--------------
+
+On the databases of both levels above, in the same checkout:
+
+.. table:: Project checks, twentieth run
+
+   =============================== ==============================================================
+   check                           result
+   =============================== ==============================================================
+   ``make check-flat-timing``      PASS in all four sessions: setup +26.7 ps at SS; hold +16.5 ps
+                                   at SS and +3.5 ps at FF (``bank_entry[753]`` scan input in the
+                                   spine); the scan input of ``u_retry/active`` in each partition
+                                   copy, -0.7 ps on the nineteenth run, is no longer among the
+                                   worst; tap spread 5.7 ps at SS and 3.6 ps at FF; insertion
+                                   432.8 ps; flat skew 60.8 ps and 59.8 ps
+   ``make check-cell-shares``      PASS: hold buffers 5.73% of cell area, SLVT 15.68% of cells
+   ``make check-physical-figures`` PASS: utilization 52.74%, channels 9.720 um, summed drop
+                                   2.321% VDD and 2.370% VSS
+   ``make check-top-drop``         PASS: 1.292% VDD, 1.202% VSS
+   ``make scan-shift``             PASS: the partition's 4 chains and the top's 21
+   ``make reset-x``                PASS in all three reset orders
+   =============================== ==============================================================
+
+The flat timing row ``flat_timing`` left ``signoff/pending`` with this run.

@@ -19,90 +19,58 @@ Status
 ------
 
 **Not signed off at the head of main.** Release 1.0 (commit `505e1e5`, tag `v1.0`) is signed
-off at both levels, and the table below gives its figures, from its release run, the sixteenth
-(runs/tx_sixteenth_run.rst and runs/release_1_0.rst). Since then the RTL of both levels has been
-repaired for the port-level findings P1 to P5 of the design review (commit `11775ac`), and the
-nineteenth run laid both levels out again with the flow of `e87b649` (runs/tx_nineteenth_run.rst).
-The partition now routes with no marker. On the nineteenth run its sign-off said SIGNOFF OPEN
-on two misses at the faster corners: a hold miss of 6.6 ps at FF on the flit inputs of one FIFO
-entry, and 42 loads of one gearbox net over the slew limit at FF. The twentieth run's finish
-step, with the flow of `98f95d1`, repaired both on the nineteenth run's routed partition, and
-the partition's sign-off says **SIGNOFF PASS** (setup +11.8 ps at SS, hold +2.7 ps at FF, no
-slew over the limit; runs/tx_twentieth_run.rst). The top has not been laid out on the
-partition's new views yet, and the figures of the top below are the nineteenth run's. The top's finish step stopped in its last
-part, the slew repair, on a router error (DRT-1231), so the top of this run was finished by hand
-without that repair. Its sign-off passes every check of its own, with its check of the level
-below open. Flat timing over both levels misses hold by 0.7 ps at FF inside each partition
-copy. The flat hold miss stands in `signoff/pending`.
+off at both levels; its figures are in runs/release_1_0.rst and runs/tx_sixteenth_run.rst.
+Since then the RTL of both levels has been repaired for the port-level findings P1 to P5 of the
+design review (commit `11775ac`), and both levels have been laid out again. The figures below
+are the twentieth run's (runs/tx_twentieth_run.rst):
 
-| target | limit | measured | source |
+* **Partition:** the flow of `98f95d1`'s finish step on the nineteenth run's route (flow of
+  `e87b649`). A fresh clone's build from the RTL with the flow of `e7187af` gave the same
+  databases byte for byte. Sign-off: **SIGNOFF PASS**.
+* **Top:** the flow of `d8242b5`, from its netlist on the partition's new views. Sign-off:
+  **SIGNOFF FAIL** on two checks, both caused by the finish step's slew repair.
+  * The repair's route stopped on DRT-1231, at scan enable pins that it had not touched.
+  * The repair then routed every signal net again beside the H-tree's kept wires. That left
+    15 spacing violations between the tree's wide M6 and M7 wires and signal nets, and 11 to
+    12 pins over the slew limit at SS and FF on nets that the repair had not checked.
+  * Both checks are listed in `signoff/pending`.
+
+Every project check passes on these databases, flat timing over both levels included.
+
+| target | limit | twentieth run | source |
 |---|---|---|---|
-| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | sign-off bench check at both levels, sixteenth run |
-| fabric flit to first lane bit | at most 11 cycles | 8 | sign-off bench check, sixteenth run |
-| credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall to 3,200 | 3,200 | `make test-depth` in the release run's clone |
-| mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sixteenth run (sign-off) |
-| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sixteenth run (sign-off) |
-| line and branch coverage | 90% | top 99.76% and 99.64%, partition 99.40% and 99.17%, no exclusion | sixteenth run (sign-off) |
-| partition cells | plan 23,000, ceiling 46,000 | 23,445 at synthesis | sixteenth run (sign-off) |
-| top's own cells (spine, port buffers) | plan 44,000, ceiling 88,000 | 43,207 at synthesis | sixteenth run (sign-off) |
-| die area | partition 10,757 um2, top 60,803 um2 | 10,756.5 um2, 60,802.1 um2 | sixteenth run (sign-off goals) |
-| partition utilization with SRAMs | 53% | 52.60% at the floorplan, 56.2% routed | sixteenth run (`make check-physical-figures`) |
-| partition setup and hold slack | not negative | setup +5.7 ps at SS, hold +1.0 ps at FF, both modes | sixteenth run (sign-off) |
-| top setup and hold slack | not negative | setup +15.0 ps at SS, hold +2.5 ps at FF, both modes | sixteenth run (sign-off) |
-| slews | at most 0.32 ns | none over at SS, TT or FF at either level; top's worst 0.3159 ns at SS | sixteenth run (sign-off) |
-| routing | no violation | 0 router markers at both levels | sixteenth run (sign-off) |
-| DRC and LVS | clean | DRC clean in the sampled windows (131 of the top's 651), LVS passes, both levels | sixteenth run (sign-off) |
-| static IR drop | partition 1%, top 2% | partition 0.43%; top 1.925% VDD, 1.946% VSS | sixteenth run (sign-off) |
-| port skew at the port registers | 44.4 ps | partition 24.5 ps, top 16.6 ps | sixteenth run (sign-off clocks) |
-| clock pin slew | 60 ps | partition 31.3 ps, top 43.7 ps | sixteenth run (sign-off clocks) |
-| flat timing over both levels | no negative slack | setup +15.0 ps at SS; hold +18.7 ps at SS and +1.7 ps at FF; both modes | runs/flat_timing_sixteenth.rst (`make check-flat-timing`) |
-| tap arrival spread | at most 15 ps | 4.3 ps at SS, 2.5 ps at FF | runs/flat_timing_sixteenth.rst |
-| insertion delay | at most 595 ps | 428.4 ps at SS | runs/flat_timing_sixteenth.rst |
-| flat skew over both levels | at most 100 ps | 55.8 ps at SS, 47.5 ps at FF | runs/flat_timing_sixteenth.rst |
-| hold buffers | under 10% of cell area | 5.85% over both levels | sixteenth run (`make check-cell-shares`) |
-| SLVT share of cells | at most 28% | 15.95% over both levels | sixteenth run (`make check-cell-shares`) |
-| channel between stacked partitions | at most 10 um | 9.720 um | sixteenth run (`make check-physical-figures`) |
-| static IR drop, partition plus top | 3% per rail | 2.350% VDD, 2.375% VSS | sixteenth run (`make check-physical-figures`) |
-| top drop with the partitions' power map | 2% | 1.291% VDD, 1.201% VSS | sixteenth run (`make check-top-drop`) |
-| scan shift through every chain | every chain | 21 top chains and the partition's 4 pass | sixteenth run (`make scan-shift`) |
-| no unknown control output after reset | none | passes | sixteenth run (`make reset-x`) |
+| throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | sign-off bench check at both levels |
+| fabric flit to first lane bit | at most 11 cycles | 8 | sign-off bench check |
+| credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall to 3,200 | 3,200 | `make test-depth`, release 1.0 run (RTL since repaired for P1 to P5; not run again) |
+| mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | top sign-off |
+| mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | partition sign-off |
+| line and branch coverage | 90% | top 99.76% and 99.65%, partition 99.40% and 99.17%, no exclusion | sign-off at both levels |
+| partition cells | plan 23,000, ceiling 46,000 | 23,561 at synthesis | partition sign-off |
+| top's own cells (spine, port buffers) | plan 44,000, ceiling 88,000 | 43,211 at synthesis | top sign-off |
+| die area | partition 10,757 um2, top 60,803 um2 | 10,756.5 um2, 60,802.1 um2 | sign-off goals |
+| partition utilization with SRAMs | 53% | 52.74% at the floorplan | `make check-physical-figures` |
+| partition setup and hold slack | not negative | setup +11.8 ps at SS; hold +2.7 ps at FF, +8.7 ps at TT; both modes | partition sign-off |
+| top setup and hold slack | not negative | setup +26.7 ps at SS; hold +3.5 ps at FF, +14.6 ps at TT; both modes | top sign-off |
+| slews | at most 0.32 ns | partition: none over, worst 0.3181 ns at SS; top: 11 pins over at SS, 2 at TT, 12 at FF, worst 0.3301 ns at FF (open) | sign-off at both levels |
+| routing | no violation | partition: 0; top: 0 router markers, 15 metal spacing violations at the H-tree on M6 and M7 (open) | sign-off at both levels |
+| DRC and LVS | clean | DRC clean in the sampled windows, LVS passes, both levels | sign-off at both levels |
+| static IR drop | partition 1%, top 2% | partition 0.393% VDD, 0.421% VSS; top 1.928% VDD, 1.949% VSS | sign-off at both levels |
+| port skew at the port registers | 44.45 ps | partition 32.9 ps, top 26.2 ps | sign-off clocks |
+| clock pin slew | 60 ps | partition 25.1 ps, top 48.3 ps | sign-off clocks |
+| flat timing over both levels | no negative slack | setup +26.7 ps at SS; hold +16.5 ps at SS and +3.5 ps at FF; both modes | `make check-flat-timing` |
+| tap arrival spread | at most 15 ps | 5.7 ps at SS, 3.6 ps at FF | `make check-flat-timing` |
+| insertion delay | at most 595 ps | 432.8 ps at SS | `make check-flat-timing` |
+| flat skew over both levels | at most 100 ps | 60.8 ps at SS, 59.8 ps at FF | `make check-flat-timing` |
+| hold buffers | under 10% of cell area | 5.73% over both levels | `make check-cell-shares` |
+| SLVT share of cells | at most 28% | 15.68% over both levels | `make check-cell-shares` |
+| channel between stacked partitions | at most 10 um | 9.720 um | `make check-physical-figures` |
+| static IR drop, partition plus top | 3% per rail | 2.321% VDD, 2.370% VSS | `make check-physical-figures` |
+| top drop with the partitions' power map | 2% | 1.292% VDD, 1.202% VSS | `make check-top-drop` |
+| scan shift through every chain | every chain | the top's 21 chains and the partition's 4 pass | `make scan-shift` |
+| no unknown control output after reset | none | passes in all three reset orders | `make reset-x` |
 
-The nineteenth run's figures of the partition, against the same limits:
-
-| target | limit | nineteenth run |
-|---|---|---|
-| partition cells | plan 23,000, ceiling 46,000 | 23,561 at synthesis |
-| partition setup and hold slack | not negative | setup +11.6 ps at SS; hold -6.6 ps at FF and -2.8 ps at TT on the flit inputs of FIFO entry 4 (open), both modes |
-| partition routing | no violation | 0 router markers |
-| slews, partition | at most 0.32 ns | none over at SS; 42 pins over at FF and 16 at TT, all on one gearbox net (open) |
-| static IR drop, partition | 1% | 0.39% VDD, 0.42% VSS |
-| port skew and clock pin slew, partition | 44.45 ps, 60 ps | 31.6 ps, 24.7 ps |
-| mutants and coverage, partition | 26 of 30, 14 of 20 control; 90% | 26 of 30, 19 of 20; 99.40% and 99.17% |
-| no unknown control output after reset | none | passes in all three reset orders |
-
-The nineteenth run's figures of the top, from its database after the finish step's swaps, with
-the slew repair left out and the GDS written by hand:
-
-| target | limit | nineteenth run |
-|---|---|---|
-| top's own cells | plan 44,000, ceiling 88,000 | 43,211 at synthesis |
-| top setup and hold slack | not negative | setup +21.9 ps at SS, hold +3.4 ps at FF, both modes |
-| top routing | no violation | 0 router markers |
-| slews, top | at most 0.32 ns | none over; worst 0.3128 ns at SS, 0.3118 ns at FF |
-| top static IR drop | 2% | 1.928% VDD, 1.949% VSS |
-| port skew and clock pin slew, top | 44.45 ps, 60 ps | 16.2 ps, 46.9 ps |
-| mutants and coverage, top | 26 of 30, 14 of 20 control; 90% | 28 of 30, 20 of 20; 99.76% and 99.65% |
-| flat timing over both levels | no negative slack | setup +21.9 ps at SS; hold +16.1 ps at SS and -0.7 ps at FF, on the scan input of `u_retry/active` in each partition copy (open) |
-| tap spread, insertion, flat skew | 15 ps, 595 ps, 100 ps | 6.3 ps at SS and 3.9 ps at FF; 431.9 ps; 61.2 ps and 52.0 ps |
-| hold buffers and SLVT share | under 10%, at most 28% | 5.75%, 15.69% |
-| partition utilization, channels, summed drop | 53%, 10 um, 3% per rail | 52.74%, 9.720 um, 2.321% VDD and 2.370% VSS |
-| top drop with the partitions' power map | 2% | 1.292% VDD, 1.202% VSS |
-| scan shift | every chain | 25 chains pass |
-
-The partition's figures come from its sign-off on the flow of `e87b649`, and the top's from its
-sign-off and the project's checks on that flow's databases (runs/tx_nineteenth_run.rst).
 `runs/signoff.csv` holds the figures of the last sign-off run of each level, written by
-`signoff run --record`.
+`signoff run --record`: the partition's and the top's of the twentieth run.
 
 Closed and open
 ---------------
@@ -116,25 +84,31 @@ high; the testbench, with a case for each of P1 to P5 that fails on the release 
 mutants and coverage at both levels; the four-state reset check in three reset orders (both
 resets together, `rst_n` released first, and `clk_cfg` stopped until after `rst_n` ends), the
 last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; the
-partition's routing, with no marker on the nineteenth run; the project's
+partition of the repaired RTL, signed off PASS on the twentieth run; flat timing over both
+levels and every other project check on the twentieth run's databases; the project's
 own checks, each seen to fail on a planted fault (`make checks-selftest`, `make
 scan-shift-selftest`); release 1.0, signed off with every project check on the sixteenth run,
 and its hand-off views.
 
-Open: sign-off of the repaired design. The rows in `signoff/pending` are the partition's two
-misses at the faster corners and the flat hold miss. The clock gate of FIFO entry 4 hangs on
-another leaf of the tree than those of the other five entries, so the finish step's setup swaps
-left it RVT, and its registers miss hold on `flit_data` by 6.6 ps at FF. One gearbox net drives
-105 loads from a single buffer and reads 0.358 ns at FF. Both need a repair on the routed
-partition that its finish step does not have yet (gates of one bank swapped together, hold
-buffers, and the load split of the top's slew repair, which on this run's partition database
-put 16 buffers on 4 nets and routed them again with 0 markers). Flat timing reads a 0.7 ps
-hold miss at FF inside each partition copy. The top's slew repair stops on DRT-1231 at a pin
-whose net it does not route again, so the flow's top finish step does not complete on this
-run. The limits of what sign-off checks and the two known weaknesses of the frozen RTL are
-listed below. The model of the link protocol does not cover a stripe table applied during the
-restart (finding P2). `make signoff` from a fresh clone, the hand-off views and `signoff run
---release` were not run on this design.
+Open: sign-off of the top of the repaired design. The rows in `signoff/pending` are its
+routing and slew checks. Both come from the finish step's slew repair (flow/common/buffer_eco.tcl):
+
+* Its route on the finished top stops on DRT-1231 at scan enable pins of ingress flops that
+  it did not touch. The cause was not found. Rerouting only those pins' nets left 60 to 90
+  markers.
+* Its fallback routes every signal net again from the global route's guides. The H-tree's
+  wide wires were kept during that route, and signal wires came out too close to them.
+* That route also changed the slews of nets that the repair had checked before it.
+
+The next change to try is to route the clock nets again as well, and to run the Vt swaps
+after the repair, so that they see the new wires. The limits of
+what sign-off checks and the two known weaknesses of the frozen RTL are listed below. The
+model of the link protocol does not cover a stripe table applied during the restart (finding
+P2). The following were not run on this design:
+
+* `make signoff` from a fresh clone, for the top;
+* the hand-off views;
+* `signoff run --release`.
 
 The classes of the closure work stand as follows:
 
@@ -166,15 +140,20 @@ with loads is unannotated. Before the twelfth run it read each partition copy's 
 top's, so a net crossing a partition's edge kept the top's wires only.
 
 The finish step repairs setup and slews by swapping cells to SLVT, clock gates whose enable
-misses setup included (with every gate on the same clock net), and hold by swapping cells to
-slower flavours, which needs no routing. It starts from a copy of the routed database
+misses setup included (with every gate on the same clock net and of the same bank), and hold
+by swapping cells to slower flavours, the launching register where a path has no other cell
+to slow, which needs no routing. It starts from a copy of the routed database
 (`5_4_vt_recover.odb`), so running it again gives the same result. A routed-database repair that resizes cells or moves
 existing ones is not part of the flow: on the partition (runs/d2d_link_sixth_pass.rst), on the
 top's twelfth run (runs/tx_twelfth_run.rst) and on the fourteenth run's trial the router,
 started on the repaired database, either did not converge or reworked nets it was not asked to
-touch. The top's last step adds buffers only: it splits the loads of nets with many loads whose
-routed slew comes within 10% of the limit, legalises the new buffers alone and routes the
-touched nets again (runs/tx_eighteenth_run.rst). The partition's route repair moves no cell: it
+touch. The last step at both levels adds buffers only (flow/common/buffer_eco.tcl). It splits the
+loads of nets with many loads whose routed slew comes within 1% of the limit at the top, or 10%
+at the partition. At the partition it also puts a delay buffer in front of each hold endpoint
+under 3 ps that the swaps could not mend. It legalises the new buffers alone and routes the
+touched nets again (runs/tx_eighteenth_run.rst, runs/tx_twentieth_run.rst). On a DRT-1231 stop
+it routes every signal net again from its guides, which is what leaves the top's two open
+checks. The partition's route repair moves no cell: it
 routes again the nets of the full route's markers and every net whose M2 wire stops on a global
 routing cell line inside a pin, with the first M3 track beside each SRAM's pin edge obstructed
 while the router runs, and M5 at an SRAM pin and the supply shapes beside a marker guarded.
