@@ -193,3 +193,6 @@ On the databases of both levels above, in the same checkout:
    =============================== ==============================================================
 
 The flat timing row ``flat_timing`` left ``signoff/pending`` with this run.
+
+``make test-depth`` on the same checkout (RTL of ``11775ac``): 3,200 data frames per 1,000
+cycles at ``FIFO_DEPTH`` 4, as expected; PASS.

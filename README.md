@@ -41,7 +41,7 @@ Every project check passes on these databases, flat timing over both levels incl
 |---|---|---|---|
 | throughput, full width | at least 3,990 flits per 1,000 cycles | 4,000 | sign-off bench check at both levels |
 | fabric flit to first lane bit | at most 11 cycles | 8 | sign-off bench check |
-| credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall to 3,200 | 3,200 | `make test-depth`, release 1.0 run (RTL since repaired for P1 to P5; not run again) |
+| credit loop at `FIFO_DEPTH` 4 (design review R1) | rate must fall to 3,200 | 3,200 | `make test-depth` on the RTL of `11775ac` |
 | mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | partition sign-off |
 | line and branch coverage | 90% | top 99.76% and 99.65%, partition 99.40% and 99.17%, no exclusion | sign-off at both levels |
