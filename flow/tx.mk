@@ -159,18 +159,28 @@ tx-run-route:
 		VT_INPUT_ODB=$(TX_RESULTS)/5_3_fillcell.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_4_vt_recover.odb \
 		VT_SPEF=none VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SLVT_TARGET=28 VT_SETUP_MARGIN=10
 
-# Setup misses that extraction shows are repaired on the routed database by swapping cells of
-# the failing paths to SLVT, which shares the footprint, so routing stays (flow/common/vt_speedup.tcl);
-# swaps on paths that then miss hold at the fast corner are taken back. A repair that adds or
-# moves cells was tried and left out: the router, started on the routed database, did not
-# converge (see the partition's fifth pass record). Hold misses left at the fast corner are then
-# repaired the other way, by slower flavours on their paths, each kept only where setup still
-# holds at the slow corner (flow/common/vt_hold.tcl). The swaps and the slew repair go to
-# 5_route.odb, which the finish step reads, so every run of this step starts again from the
-# route (5_4_vt_recover.odb) and gives the same result.
+# The finish step repairs the routed database in two parts, each followed by extraction. First
+# the slew repair by buffers (flow/common/buffer_eco.tcl, below), which on a DRT-1231 stop
+# routes every net again from its guides; then the swaps, so that they see its wires. Setup
+# misses are repaired by swapping cells of the failing paths to SLVT, which shares the
+# footprint, so routing stays (flow/common/vt_speedup.tcl); swaps on paths that then miss hold
+# at the fast corner are taken back. Hold misses left at the fast corner are then repaired the
+# other way, by slower flavours on their paths, each kept only where setup still holds at the
+# slow corner (flow/common/vt_hold.tcl). On the twentieth run the swaps came first, and the
+# repair's full route, which kept the clock nets' wires, left 15 spacing violations at the
+# H-tree's wide wires and 11 slew misses at SS on wires that the swaps had not seen. Every edit
+# goes to 5_route.odb, which the finish step reads, so every run of this step starts again
+# from the route (5_4_vt_recover.odb) and gives the same result.
 tx-run-finish:
 	cp -f $(TX_RESULTS)/5_4_vt_recover.odb $(TX_RESULTS)/5_route.odb
 	$(TX_ORFS) do-finish
+	rm -f $(TX_RESULTS)/5_route_slew.odb
+	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/buffer_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco \
+		ECO_INPUT_ODB=$(TX_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TX_RESULTS)/5_route_slew.odb ECO_SPEF=$(TX_RESULTS)/6_final.spef \
+		ECO_SDC=$(CURDIR)/$(TX_FUNC_SDC) ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=$(TX_SLEW_ECO_MARGIN) \
+		ECO_GROUP_LOADS=$(TX_SLEW_ECO_LOADS) ECO_BUFFER=$(TX_SLEW_ECO_BUFFER) ECO_REPEATER_SPACING=$(TX_SLEW_ECO_SPACING)
+	if [ -f $(TX_RESULTS)/5_route_slew.odb ]; then \
+		mv $(TX_RESULTS)/5_route_slew.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	rm -f $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route_vt.speedup $(TX_RESULTS)/5_route_vt.slowdown
 	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_speedup.tcl RUN_LOG_NAME_STEM=6_vt_speedup_slow VT_CORNER=slow \
 		VT_INPUT_ODB=$(TX_RESULTS)/6_final.odb VT_OUTPUT_ODB=$(TX_RESULTS)/5_route_vt.odb VT_SPEF=$(TX_RESULTS)/6_final.spef \
@@ -186,13 +196,6 @@ tx-run-finish:
 		VT_SDC=$(CURDIR)/$(TX_FUNC_SDC) VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3
 	if [ -s $(TX_RESULTS)/5_route_vt.speedup ] || [ -s $(TX_RESULTS)/5_route_vt.slowdown ]; then \
 		mv $(TX_RESULTS)/5_route_vt.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
-	rm -f $(TX_RESULTS)/5_route_slew.odb
-	$(TX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/buffer_eco.tcl RUN_LOG_NAME_STEM=6_slew_eco \
-		ECO_INPUT_ODB=$(TX_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TX_RESULTS)/5_route_slew.odb ECO_SPEF=$(TX_RESULTS)/6_final.spef \
-		ECO_SDC=$(CURDIR)/$(TX_FUNC_SDC) ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=$(TX_SLEW_ECO_MARGIN) \
-		ECO_GROUP_LOADS=$(TX_SLEW_ECO_LOADS) ECO_BUFFER=$(TX_SLEW_ECO_BUFFER) ECO_REPEATER_SPACING=$(TX_SLEW_ECO_SPACING)
-	if [ -f $(TX_RESULTS)/5_route_slew.odb ]; then \
-		mv $(TX_RESULTS)/5_route_slew.odb $(TX_RESULTS)/5_route.odb && $(TX_ORFS) do-finish; fi
 	$(TX_ORFS) do-gds
 
 # Slew misses that routing shows on nets with many loads are repaired last, by buffers that

@@ -256,9 +256,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # A router stop on a pin without an access point (DRT-1231) names a pin of a net that was not
 # touched. On the nineteenth and twentieth runs' tops it named the scan enable pins of spine
 # flops away from the new buffers; destroying only the named nets' wires let the route run, but
-# it ended with 90 and 60 markers across the spine. On such a stop every signal net's wires are
-# destroyed instead, clock nets keeping theirs, and the route runs again from the global
-# route's guides, which the database keeps for every net.
+# it ended with 90 and 60 markers across the spine. On such a stop the wires of every net but
+# the supplies are destroyed instead, and the route runs again from the global route's guides,
+# which the database keeps for every net. The clock nets are routed again too: with their
+# wires kept, signal wires came out too close to the H-tree's wide wires (15 spacing
+# violations on M6 and M7 on the twentieth run), although the router reported no marker.
 # The error carries only its number; the pin is read from the router's log, which is copied
 # into a string while the router runs.
 for {set attempt 1} {1} {incr attempt} {
@@ -274,7 +276,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set destroyed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
