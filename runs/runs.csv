@@ -60,3 +60,4 @@ d2d_link_nineteenth_run,d2d_link,sign-off (cells kept from under the strap pairs
 tx_nineteenth_run,d2d_tx,sign-off of the database after the finish step's swaps (slew repair stopped on DRT-1231; GDS written by hand; flow of e87b649; SIGNOFF OPEN on the level below),21.9,0,3.4,0,0 router markers,7178,runs/tx_nineteenth_run.rst
 d2d_link_twentieth_run,d2d_link,sign-off (finish step of 98f95d1 on the nineteenth run's route: bank-wide clock gate swaps; hold by flavour and launching registers; 16 slew and 10 hold buffers; SIGNOFF PASS),11.8,0,2.7,0,0 router markers,3947,runs/tx_twentieth_run.rst
 tx_twentieth_run,d2d_tx,sign-off (flow of d8242b5 on the partition's twentieth-run views; slew repair routed every signal net again after DRT-1231; SIGNOFF FAIL on routing and slews),26.7,0,3.5,0,15 metal spacing violations at the H-tree,7164,runs/tx_twentieth_run.rst
+tx_twentieth_run_second_finish,d2d_tx,sign-off (finish step of 7d14f48 on the same route: slew repair before the swaps; on DRT-1231 every net but the supplies routed again; SIGNOFF PASS),30.2,0,4.0,0,0 router markers,7164,runs/tx_twentieth_run.rst

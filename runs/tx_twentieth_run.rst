@@ -196,3 +196,58 @@ The flat timing row ``flat_timing`` left ``signoff/pending`` with this run.
 
 ``make test-depth`` on the same checkout (RTL of ``11775ac``): 3,200 data frames per 1,000
 cycles at ``FIFO_DEPTH`` 4, as expected; PASS.
+
+Top, second finish
+------------------
+
+Two changes of the top's finish step (``7d14f48``) answer the two failing checks. On a
+DRT-1231 stop the slew repair now destroys the wires of the clock nets as well, so that the
+router lays the H-tree's wide wires and the signal wires together, as in the full route. The
+repair also runs before the Vt swaps, so that the swaps see its wires. ``make tx-run-finish``
+ran the finish step alone on the same route (``5_4_vt_recover.odb`` above). The scripts that ran
+differ from those of ``7d14f48`` in comments alone.
+
+* **Slew repair:** one repeater on ``link_ack_type[2]``, 400.7 ps at 89 um, a slew miss that the
+  swaps had mended on the first finish. ``net5799`` split into 4 groups. Two repeaters on
+  ``scan_out[19]``.
+* **Route:** one DRT-1231 stop, at the same pin as before. Then the wires of 53,727 nets were
+  destroyed. The router's violations fell 18,256, 3,204, 2,751, 135, 12, 0, and it ended with
+  0 markers, in 24 min 2 s at 12 threads.
+* **Swaps:** setup +30.2 ps at SS. One driver went to SLVT for the one slew miss at SS. Hold
+  +4.0 ps at FF, with no hold swap.
+
+``signoff run signoff/d2d_tx.toml -j 14 --record``: **SIGNOFF PASS**, 29 checks passed, the
+level below included, in 16 minutes.
+
+.. table:: Top sign-off, twentieth run, second finish
+
+   ================================= ===================================================
+   figure                            value
+   ================================= ===================================================
+   setup slack                       +30.2 ps at SS (``scan_in[17]`` to a spine port
+                                     register's scan input)
+   hold slack                        +4.0 ps at FF, +13.8 ps at TT
+   slews                             none over 0.32 ns; worst 0.3117 ns at SS
+   routing                           0 opens, 0 rule violations
+   static IR drop                    1.928% VDD, 1.949% VSS (limit 2%)
+   port skew, clock pin slew         26.5 ps at SS (limit 44.45 ps), 47.4 ps
+   mutants                           28 of 30, 20 of 20 control
+   line and branch coverage          99.76%, 99.65%
+   cell area, wire length            7,163.6 um2, 436,773 um
+   ================================= ===================================================
+
+The rows ``d2d_tx:routing`` and ``d2d_tx:electrical`` left ``signoff/pending`` with this run,
+which is now empty.
+
+Project checks on the second finish, with the partition above:
+
+* ``make check-flat-timing``: PASS in all four sessions. Setup +30.2 ps at SS. Hold +16.5 ps at
+  SS and +4.0 ps at FF. Tap spread 5.9 ps at SS and 3.7 ps at FF. Insertion 432.8 ps. Flat
+  skew 61.4 ps and 60.1 ps.
+* ``make check-cell-shares``: PASS. Hold buffers are 5.73% of cell area, and SLVT cells 15.68%.
+* ``make check-physical-figures``: PASS. Utilization 52.74%, channels 9.720 um, summed drop
+  2.321% VDD and 2.370% VSS.
+* ``make check-top-drop``: PASS, 1.292% VDD and 1.202% VSS.
+* ``make scan-shift``: PASS for the partition's 4 chains and the top's 21.
+
+``make reset-x`` and ``make test-depth`` read the RTL alone, and their results above stand.

@@ -18,24 +18,23 @@ run behind each finding, is in `doc/design_review.rst`.
 Status
 ------
 
-**Not signed off at the head of main.** Release 1.0 (commit `505e1e5`, tag `v1.0`) is signed
-off at both levels; its figures are in runs/release_1_0.rst and runs/tx_sixteenth_run.rst.
-Since then the RTL of both levels has been repaired for the port-level findings P1 to P5 of the
-design review (commit `11775ac`), and both levels have been laid out again. The figures below
-are the twentieth run's (runs/tx_twentieth_run.rst):
+**Both levels of the repaired design sign off PASS; not yet released.** Release 1.0 (commit
+`505e1e5`, tag `v1.0`) is the last release; its figures are in runs/release_1_0.rst and
+runs/tx_sixteenth_run.rst. Since then the RTL of both levels has been repaired for the
+port-level findings P1 to P5 of the design review (commit `11775ac`), and both levels have been
+laid out again. The figures below are the twentieth run's (runs/tx_twentieth_run.rst):
 
-* **Partition:** the flow of `98f95d1`'s finish step on the nineteenth run's route (flow of
-  `e87b649`). A fresh clone's build from the RTL with the flow of `e7187af` gave the same
-  databases byte for byte. Sign-off: **SIGNOFF PASS**.
-* **Top:** the flow of `d8242b5`, from its netlist on the partition's new views. Sign-off:
-  **SIGNOFF FAIL** on two checks, both caused by the finish step's slew repair.
-  * The repair's route stopped on DRT-1231, at scan enable pins that it had not touched.
-  * The repair then routed every signal net again beside the H-tree's kept wires. That left
-    15 spacing violations between the tree's wide M6 and M7 wires and signal nets, and 11 to
-    12 pins over the slew limit at SS and FF on nets that the repair had not checked.
-  * Both checks are listed in `signoff/pending`.
-
-Every project check passes on these databases, flat timing over both levels included.
+* **Partition:** **SIGNOFF PASS**. It was built by the finish step of `98f95d1` on the
+  nineteenth run's route (flow of `e87b649`). A fresh clone's build from the RTL with the flow
+  of `e7187af` gave the same databases byte for byte.
+* **Top:** **SIGNOFF PASS**, the level below included. It was built with the flow of `d8242b5`
+  from its netlist on the partition's new views, and its finish step ran again with the flow
+  of `7d14f48`.
+  * The first finish failed sign-off on routing and slews. Its slew repair's route stopped on
+    DRT-1231 and routed the signal nets again beside the H-tree's kept wires.
+  * The second finish also routes the clock nets again, and swaps flavours after the repair.
+* `signoff/pending` is empty.
+* Every project check passes on these databases, flat timing over both levels included.
 
 | target | limit | twentieth run | source |
 |---|---|---|---|
@@ -50,17 +49,17 @@ Every project check passes on these databases, flat timing over both levels incl
 | die area | partition 10,757 um2, top 60,803 um2 | 10,756.5 um2, 60,802.1 um2 | sign-off goals |
 | partition utilization with SRAMs | 53% | 52.74% at the floorplan | `make check-physical-figures` |
 | partition setup and hold slack | not negative | setup +11.8 ps at SS; hold +2.7 ps at FF, +8.7 ps at TT; both modes | partition sign-off |
-| top setup and hold slack | not negative | setup +26.7 ps at SS; hold +3.5 ps at FF, +14.6 ps at TT; both modes | top sign-off |
-| slews | at most 0.32 ns | partition: none over, worst 0.3181 ns at SS; top: 11 pins over at SS, 2 at TT, 12 at FF, worst 0.3301 ns at FF (open) | sign-off at both levels |
-| routing | no violation | partition: 0; top: 0 router markers, 15 metal spacing violations at the H-tree on M6 and M7 (open) | sign-off at both levels |
+| top setup and hold slack | not negative | setup +30.2 ps at SS; hold +4.0 ps at FF, +13.8 ps at TT; both modes | top sign-off |
+| slews | at most 0.32 ns | none over at SS, TT or FF at either level; worst 0.3181 ns (partition) and 0.3117 ns (top), both at SS | sign-off at both levels |
+| routing | no violation | 0 router markers and 0 rule violations at both levels | sign-off at both levels |
 | DRC and LVS | clean | DRC clean in the sampled windows, LVS passes, both levels | sign-off at both levels |
 | static IR drop | partition 1%, top 2% | partition 0.393% VDD, 0.421% VSS; top 1.928% VDD, 1.949% VSS | sign-off at both levels |
-| port skew at the port registers | 44.45 ps | partition 32.9 ps, top 26.2 ps | sign-off clocks |
-| clock pin slew | 60 ps | partition 25.1 ps, top 48.3 ps | sign-off clocks |
-| flat timing over both levels | no negative slack | setup +26.7 ps at SS; hold +16.5 ps at SS and +3.5 ps at FF; both modes | `make check-flat-timing` |
-| tap arrival spread | at most 15 ps | 5.7 ps at SS, 3.6 ps at FF | `make check-flat-timing` |
+| port skew at the port registers | 44.45 ps | partition 32.9 ps, top 26.5 ps | sign-off clocks |
+| clock pin slew | 60 ps | partition 25.1 ps, top 47.4 ps | sign-off clocks |
+| flat timing over both levels | no negative slack | setup +30.2 ps at SS; hold +16.5 ps at SS and +4.0 ps at FF; both modes | `make check-flat-timing` |
+| tap arrival spread | at most 15 ps | 5.9 ps at SS, 3.7 ps at FF | `make check-flat-timing` |
 | insertion delay | at most 595 ps | 432.8 ps at SS | `make check-flat-timing` |
-| flat skew over both levels | at most 100 ps | 60.8 ps at SS, 59.8 ps at FF | `make check-flat-timing` |
+| flat skew over both levels | at most 100 ps | 61.4 ps at SS, 60.1 ps at FF | `make check-flat-timing` |
 | hold buffers | under 10% of cell area | 5.73% over both levels | `make check-cell-shares` |
 | SLVT share of cells | at most 28% | 15.68% over both levels | `make check-cell-shares` |
 | channel between stacked partitions | at most 10 um | 9.720 um | `make check-physical-figures` |
@@ -70,7 +69,9 @@ Every project check passes on these databases, flat timing over both levels incl
 | no unknown control output after reset | none | passes in all three reset orders | `make reset-x` |
 
 `runs/signoff.csv` holds the figures of the last sign-off run of each level, written by
-`signoff run --record`: the partition's and the top's of the twentieth run.
+`signoff run --record`: the partition's and the top's second finish of the twentieth run. The
+project checks' figures come from the top's second finish. The first finish's figures are in
+the run record.
 
 Closed and open
 ---------------
@@ -83,32 +84,25 @@ still proving the ingress equivalent to the first freeze's with its new port res
 high; the testbench, with a case for each of P1 to P5 that fails on the release 1.0 RTL;
 mutants and coverage at both levels; the four-state reset check in three reset orders (both
 resets together, `rst_n` released first, and `clk_cfg` stopped until after `rst_n` ends), the
-last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; the
-partition of the repaired RTL, signed off PASS on the twentieth run; flat timing over both
-levels and every other project check on the twentieth run's databases; the project's
+last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; both
+levels of the repaired RTL, signed off PASS on the twentieth run; flat timing over both levels
+and every other project check on the twentieth run's databases; the project's
 own checks, each seen to fail on a planted fault (`make checks-selftest`, `make
 scan-shift-selftest`); release 1.0, signed off with every project check on the sixteenth run,
 and its hand-off views.
 
-Open: sign-off of the top of the repaired design. The rows in `signoff/pending` are its
-routing and slew checks. Both come from the finish step's slew repair (flow/common/buffer_eco.tcl):
+Open: the release of the repaired design. The following were not run on it:
 
-* Its route on the finished top stops on DRT-1231 at scan enable pins of ingress flops that
-  it did not touch. The cause was not found. Rerouting only those pins' nets left 60 to 90
-  markers.
-* Its fallback routes every signal net again from the global route's guides. The H-tree's
-  wide wires were kept during that route, and signal wires came out too close to them.
-* That route also changed the slews of nets that the repair had checked before it.
-
-The next change to try is to route the clock nets again as well, and to run the Vt swaps
-after the repair, so that they see the new wires. The limits of
-what sign-off checks and the two known weaknesses of the frozen RTL are listed below. The
-model of the link protocol does not cover a stripe table applied during the restart (finding
-P2). The following were not run on this design:
-
-* `make signoff` from a fresh clone, for the top;
+* `make signoff` from a fresh clone for the top, and for the whole design. The partition's
+  part was run (`make link-finish`) and matched.
 * the hand-off views;
 * `signoff run --release`.
+
+The top's slew repair stops on DRT-1231 at scan enable pins of ingress flops that it did not
+touch. The cause was not found, and the repair gets past the stop only by routing every net
+again from the global route's guides: 24 minutes at 12 threads. The limits of what sign-off
+checks and the two known weaknesses of the frozen RTL are listed below. The model of the link
+protocol does not cover a stripe table applied during the restart (finding P2).
 
 The classes of the closure work stand as follows:
 
@@ -152,8 +146,8 @@ loads of nets with many loads whose routed slew comes within 1% of the limit at 
 at the partition. At the partition it also puts a delay buffer in front of each hold endpoint
 under 3 ps that the swaps could not mend. It legalises the new buffers alone and routes the
 touched nets again (runs/tx_eighteenth_run.rst, runs/tx_twentieth_run.rst). On a DRT-1231 stop
-it routes every signal net again from its guides, which is what leaves the top's two open
-checks. The partition's route repair moves no cell: it
+it routes every net but the supplies again from the global route's guides. At the top the
+repair runs before the swaps, so that they see its wires. The partition's route repair moves no cell: it
 routes again the nets of the full route's markers and every net whose M2 wire stops on a global
 routing cell line inside a pin, with the first M3 track beside each SRAM's pin edge obstructed
 while the router runs, and M5 at an SRAM pin and the supply shapes beside a marker guarded.
