@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
-.PHONY: help ci ci-function ci-link ci-tx model ingress-equiv test-model test-depth bench
+.PHONY: help ci ci-function ci-link ci-tx ci-faults model ingress-equiv test-model test-depth bench
 .PHONY: signoff signoff-link signoff-tx reset-x
 
 help:
@@ -16,6 +16,7 @@ help:
 ci:
 	$(MAKE) -j3 --no-print-directory test-model ci-function ci-link
 	$(MAKE) --no-print-directory ci-tx
+	$(MAKE) --no-print-directory ci-faults
 
 ci-function:
 	signoff run signoff/d2d_link.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_link_function
@@ -25,6 +26,10 @@ ci-link: link-ci
 	signoff run signoff/d2d_link.toml --early $(LINK_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_link_early
 
 ci-tx: tx-ci
+
+# the top's planted faults, each of which must fail a check or test that passes without it
+ci-faults:
+	signoff run signoff/d2d_tx.toml --only faults -j 3 --out build/signoff/ci_tx_faults
 
 test-model:
 	python3 -m unittest discover -s model -v

@@ -51,3 +51,7 @@ reason = "registers are word addressed and every writable field lies in bits 15:
 patch = "tests/faults/lane_active_reset.patch"
 command = "scripts/check_reset_x.sh"
 says = "RESET-X FAIL"
+
+[[fault]]
+patch = "tests/faults/replay_status_reset.patch"
+fails = "bench"

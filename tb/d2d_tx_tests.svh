@@ -975,7 +975,12 @@
     int write_reset_edge [2];
     real read_phase [3];
     int offer_cycle;
-    run_limit = 30000;
+    int fall_cycle;
+    int lead [4];
+    int markers [4];
+    bit marker_ahead [32];
+    int marked;
+    run_limit = 40000;
     stale_at = '{2, 12, 600};
     ingress_reset = '{3, 12};
     write_reset_edge = '{6, 7};
@@ -1239,6 +1244,46 @@
     wait_quiet(2000, "windows and FIFOs filled after a one-cycle rst_n");
     expect_no_drops("windows and FIFOs filled after a one-cycle rst_n");
     expect_reg(ADDR_STATUS, 32'h0000_1F00, 32'h0000_3FFF, "STATUS after the short resets");
+
+    // rst_n as nak-driven replays start
+    // The nak of link l is sampled 4 * round + l - 8 edges ahead of the first edge that samples rst_n low, so the
+    // sweep runs from naks that the reset already ignores to replays whose marker has left on the lanes. An ack far
+    // outside the window follows each nak, so that a drop is counted around the same edges.
+    for (int link = 0; link < 4; link++) ack_delay[link] = 10;
+    marked = 0;
+    for (int round = 0; round < 8; round++) begin
+      wait_open();
+      for (int link = 0; link < 4; link++) ack_hold[link] = 1;
+      send_burst(2);
+      wait_quiet(400, "burst ahead of a replay across rst_n");
+
+      fall_cycle = cycle + 40;
+      for (int link = 0; link < 4; link++) begin
+        lead[link] = 4 * round + link - 8;
+        markers[link] = rx_replays[link];
+        push_response(link, NAK, port_acked[link], 0, fall_cycle - lead[link]);
+        push_response(link, ACK, port_acked[link] + 12'd2048, 0, fall_cycle - lead[link] + 1);
+      end
+      wait (cycle == fall_cycle);
+      for (int link = 0; link < 4; link++) begin
+        marker_ahead[lead[link] + 8] = rx_replays[link] != markers[link];
+        marked += int'(marker_ahead[lead[link] + 8]);
+      end
+      core_reset(4);
+      for (int link = 0; link < 4; link++) release_acks(link);
+
+      // wait before reading, since a count that the reset failed to stop can land a few cycles after it ends
+      wait_cycles(40);
+      for (int link = 0; link < 4; link++)
+        expect_counts(link, 0, 0, $sformatf("rst_n %0d cycles after a nak", lead[link]));
+    end
+    $display("rst_n across nak replays: replay-start marker on the lanes ahead of rst_n on %0d of 32 links", marked);
+    if (marker_ahead[0] || !marker_ahead[31])
+      fail("bench", "the naks ahead of rst_n do not span the start of the replay");
+    wait_open();
+    send_burst(4);
+    wait_quiet(600, "traffic after the replays across rst_n");
+    expect_no_drops("traffic after the replays across rst_n");
   endtask
 
   task automatic check_rotation(input logic [11:0] first, input int count, input string what);

@@ -81,7 +81,10 @@ tests; the Murphi models of the link protocol and the retry pipeline (`make mode
 CI); the RTL of both levels, frozen at `11775ac` after the repairs of findings P1 to P5
 (Utiel-D2D transmit bridge specification, section RTL freeze), with `make ingress-equiv`
 still proving the ingress equivalent to the first freeze's with its new port reset input tied
-high; the testbench, with a case for each of P1 to P5 that fails on the release 1.0 RTL;
+high; the testbench, with a case for each of P1 to P5 that fails on the release 1.0 RTL,
+and a case that asserts `rst_n` at 32 points around the start of nak-driven replays and reads
+every link's `LINK_COUNT` after each reset, which fails on a planted fault (the retry unit's
+replay status register without its reset) in the top's `faults` check, run in CI;
 mutants and coverage at both levels; the four-state reset check in three reset orders (both
 resets together, `rst_n` released first, and `clk_cfg` stopped until after `rst_n` ends), the
 last two failing on the release 1.0 RTL; the bound of the top's `cfg_rst_n` pin; both
@@ -127,7 +130,10 @@ cannot reproduce a `clk_cfg` stopped through power-up (finding P4), because Veri
 from zeros. The four-state reset check runs that case from an unknown state, and sees it
 through the outputs and the register unit's access strobes, since Icarus takes an unknown
 condition as false. In that run the acknowledge level stays unknown until `clk_cfg` runs, which
-does no harm because no access is taken, and no check holds it.
+does no harm because no access is taken, and no check holds it. A replay status register
+without its reset shows at the ports only when `rst_n` meets its one-cycle pulse, so of the 32
+resets of the `resets` run that sweep the start of a replay, one sees that fault. Replays
+started by the replay timer or by a stripe change are not reset across.
 
 Flat timing reads one SPEF over both levels (`scripts/flat_spef.py`) and stops if any driver
 with loads is unannotated. Before the twelfth run it read each partition copy's SPEF beside the
@@ -165,7 +171,7 @@ Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks and coverage at both levels, the partition through global placement, the top's floorplan and early sign-off |
+| `make ci` | the test command: function checks and coverage at both levels, the partition through global placement, the top's floorplan and early sign-off, and the top's planted faults |
 | `make signoff` | both levels from the RTL to GDS, sign-off at both levels, the own checks (hours) |
 | `make link-finish`, `make link-abstract` | the partition to GDS and its views |
 | `make tx-gpl`, `make tx-cts`, `make tx-finish` | the top through placement, the H-tree, and to GDS |
